@@ -1,0 +1,821 @@
+==========================
+kangaroo-csi specification
+==========================
+
+kangaroo-csi is one instance of the modem's reciprocity-assisted Type II
+port-selection CSI engine. It copies the CSI-RS port estimates of its carrier
+group off a 64-bit chain that passes through it, projects every port onto 64
+delay-Doppler atoms, chooses atoms greedily with modified Gram-Schmidt (MGS) on
+a per-port residual, and sends a rank-1 report north on AXI4-Stream. Four
+instances are abutted end to end. The clock is 1.0 GHz at SS, 0.63 V, 100 C.
+
+The reference model in ``model/`` is written from this document and is the
+golden reference: every report of the RTL must equal the model's bit for bit.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Legal values
+     - Built
+     - Meaning
+   * - ``LANES`` (N)
+     - 2, 4, 8
+     - 4
+     - correlator lanes
+
+N must divide the work evenly over four antennas and sixteen delay bins, so
+only 2, 4 and 8 are legal. The choice of N for the hardened macro is recorded
+in `Size and choice of N`_.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - south, centre
+     - the only clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - reset, active low, asynchronous to ``clk``; both edges are synchronized
+   * - ``instance_id``
+     - in
+     - 2
+     - south
+     - static position strap
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - 1 in scan shift mode; bypasses the reset synchronizer
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 8
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - south
+     - scan chain outputs (tied low in the RTL; chains are stitched in layout)
+   * - ``chain_in_data``
+     - in
+     - 64
+     - west
+     - chain word
+   * - ``chain_in_valid``
+     - in
+     - 1
+     - west
+     - chain word valid
+   * - ``chain_in_last``
+     - in
+     - 1
+     - west
+     - last word of a packet
+   * - ``chain_in_tag``
+     - in
+     - 4
+     - west
+     - word type, see `Chain tags`_
+   * - ``chain_out_data``, ``chain_out_valid``, ``chain_out_last``, ``chain_out_tag``
+     - out
+     - 64, 1, 1, 4
+     - east
+     - the chain input, two cycles later
+   * - ``rpt_tdata``
+     - out
+     - 32
+     - north, centre
+     - report stream data
+   * - ``rpt_tvalid``
+     - out
+     - 1
+     - north, centre
+     - report stream valid
+   * - ``rpt_tlast``
+     - out
+     - 1
+     - north, centre
+     - last beat of a report
+   * - ``rpt_tready``
+     - in
+     - 1
+     - north, centre
+     - backpressure from the uplink control packer
+
+Chain
+=====
+
+Every chain input (data, valid, last and tag) appears unchanged on the matching
+chain output exactly two clock cycles later, whatever the instance is doing,
+reset and scan shift excepted (in shift mode the chain registers are part of
+the scan chains). The chain registers have no reset. There is no
+backpressure: a word that the instance cannot take is lost to this instance
+and counted as described below, but it is always forwarded.
+
+Chain tags
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``chain_in_tag``
+     - Meaning
+   * - ``0ggg``
+     - measurement word of carrier group ``ggg``
+   * - ``10ii``
+     - configuration word for the instance whose ``instance_id`` is ``ii``
+   * - ``11xx``
+     - reserved, forwarded and ignored
+
+A word is seen by the instance only when ``chain_in_valid`` is 1.
+
+Configuration word
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``chain_in_data``
+     - Field
+     - Range
+   * - 0
+     - enable
+     - 0 or 1
+   * - 3:1
+     - carrier group
+     - 0 to 7
+   * - 7:4
+     - active ports P minus 1
+     - P = 1 to 16
+   * - 10:8
+     - atom count K minus 1
+     - K = 1 to 8
+   * - 15:12
+     - port limit L minus 1
+     - L = 1 to 16
+   * - 63:16, 11
+     - reserved, ignored
+     -
+
+A configuration word is a one-word packet and should carry ``last``; the
+instance accepts it whatever ``last`` holds. The word is stored as the
+pending configuration. The pending configuration becomes the active one in
+every cycle in which the instance has no measurement packet open, so a
+configuration word that arrives inside an open packet takes effect at the start
+of the next packet, and one that arrives between packets applies at once. A
+report always uses the configuration that was active at its packet's first
+word. After reset the active and pending configurations are all zero, which
+leaves the instance disabled until a configuration word enables it.
+
+L above P acts as P. The effective limit is ``Le = min(L, P)``.
+
+The chain carries no start-of-packet marker, so the instance can only find
+the start of a packet as the first word after a ``last``. A configuration word
+that enables an instance or changes its carrier group must therefore be sent
+between packets of both the old and the new group. Sent inside a packet of the
+new group, it makes the instance take the rest of that packet as a whole one;
+if that rest happens to have the length of a P-port packet it is reported with
+wrong port numbers, and the instance cannot detect it. This is an
+integration rule (see the integration notes).
+
+Measurement packet
+------------------
+
+A measurement packet is the run of measurement words of the instance's own
+carrier group, while the instance is enabled, from the first such word after a
+``last`` (or after the configuration that enabled the instance or changed its
+group) up to and including the next word with ``last`` set. Words of other
+groups, configuration words and reserved words may be interleaved at any
+point and do not belong to the packet.
+
+A packet holds P x 64 words, in the order port, antenna, CSI-RS instance,
+frequency pair. Word ``w`` of a packet (counted from 0) therefore carries
+
+* port ``p = w[9:6]``, antenna ``a = w[5:4]``, instance ``t = w[3:2]``,
+  frequency pair ``fp = w[1:0]``.
+
+.. list-table:: Measurement word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - I of frequency unit 2 fp, Q1.15
+   * - 31:16
+     - Q of frequency unit 2 fp
+   * - 47:32
+     - I of frequency unit 2 fp + 1
+   * - 63:48
+     - Q of frequency unit 2 fp + 1
+
+The word is written unchanged to bank ``a`` of the packet's measurement set at
+address ``p x 16 + t x 4 + fp``.
+
+Packet outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - first word finds a free set, and ``last`` comes on word P x 64 - 1
+     - good: the packet is handed to the engine and reported
+   * - first word finds a free set, but ``last`` comes on any other word
+     - discarded: the set is freed at ``last``; the discard count rises by 1
+   * - first word finds no free set
+     - dropped: its words are ignored up to ``last``; the drop count rises by 1
+       at the first word
+
+Words beyond P x 64 in a too-long packet are not written. The discard and drop
+counts saturate at 31. Both are attached to the next good packet and cleared
+in the same cycle, so each appears in the header of the report of the next
+good packet that completes after it. A packet of one word that is both first
+and last is a discarded packet for every P.
+
+Measurement sets
+----------------
+
+There are two sets of four 256 x 64 banks. A set is free when it holds neither
+a packet being filled nor a packet being reported. A packet's first word takes
+the free set of lower index. Once a good packet is complete its set belongs to
+the engine until that packet's report has been written into the report FIFO;
+it is then free again. Packets are reported in the order in which they
+complete.
+
+Interactions
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - ingest write and a lane read or residual access on one bank
+     - cannot meet: ingest writes only the set being filled, the engine
+       touches only the set being reported, and the two are never the same set
+   * - lane read and residual access on one bank
+     - cannot meet: they belong to different phases of the schedule
+   * - residual read and residual write on one bank
+     - reads on even cycles of an update stream, writes on odd ones; never in
+       one cycle (checked by an assertion)
+   * - configuration word and the first word of a packet in one cycle
+     - impossible: one chain word per cycle
+   * - configuration word inside an open packet
+     - applies at the start of the next packet
+   * - packet start with no free set
+     - dropped and counted
+   * - ``rpt_tready`` low while a report is ready
+     - the report waits in the FIFO (two reports deep); with the FIFO full, the
+       engine holds its set, and later packets that find no free set are
+       dropped and counted
+   * - reset during any transfer
+     - see `Reset`_
+
+Reset
+=====
+
+``rst_n`` passes a two-flop synchronizer and a registered distribution tree of
+depth D = 2, so the instance's internal reset rises 4 cycles after ``rst_n``
+falls and falls 4 cycles after ``rst_n`` rises, on a running clock. All
+control registers are reset synchronously. Every clock gate's enable is ORed
+with the internal reset, so that registers behind a closed gate also see it.
+
+The minimum reset length is 8 cycles of ``clk`` with ``rst_n`` low and
+``clk`` running. The internal reset then lasts at least 8 cycles, which covers
+the clock-gate latch (one cycle) and clears every valid bit of every pipeline.
+
+.. list-table:: Behaviour around reset (cycle 0 is the first with ``rst_n`` low)
+   :header-rows: 1
+
+   * - Item
+     - Behaviour
+   * - chain outputs
+     - keep forwarding, two cycles late
+   * - ingest
+     - takes no word from cycle 4 of reset until 4 cycles after ``rst_n``
+       rises; a packet open at reset is lost without a count
+   * - configuration
+     - cleared: the instance is disabled after reset
+   * - ``rpt_tvalid``
+     - 0 from cycle 5 at the latest, and until a new report is ready
+   * - report in progress, reports in the FIFO
+     - lost; the sequence number and both counts restart at 0
+   * - a report packet cut by the reset
+     - the packer sees the next header (bit 31 set) and can detect it; the
+       stream shares ``rst_n`` with the packer's input, as AXI4-Stream expects
+       of ARESETn
+   * - first cycle after the internal reset ends
+     - a configuration word and then a measurement word are accepted normally
+
+In ``test_mode`` the synchronizer is bypassed and ``rst_n`` drives the
+distribution tree directly.
+
+Report stream
+=============
+
+A report is one header beat followed by K atom beats, in the order in which
+the atoms were chosen, with ``rpt_tlast`` on the last beat. The stream obeys
+AXI4-Stream: once ``rpt_tvalid`` is 1 it stays 1 with ``rpt_tdata`` and
+``rpt_tlast`` stable until ``rpt_tready`` is 1.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - 1
+   * - 30:27
+     - sequence number, 0 after reset, plus 1 for each report, modulo 16
+   * - 26:24
+     - carrier group
+   * - 23:20
+     - P minus 1
+   * - 19:16
+     - L minus 1 (as configured, before the limit to P)
+   * - 15:13
+     - K minus 1
+   * - 12:8
+     - discard count
+   * - 7:3
+     - drop count
+   * - 2:0
+     - 0
+
+.. list-table:: Atom beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - 0
+   * - 30:20
+     - 0
+   * - 19:17
+     - position of the atom in the report, 0 to K - 1
+   * - 16:13
+     - port
+   * - 12:9
+     - delay bin d
+   * - 8:7
+     - Doppler bin k
+   * - 6:4
+     - amplitude code, 0 for the strongest atom, in 3-dB steps below it
+   * - 3:0
+     - 16-PSK phase index, 0 for the strongest atom
+
+Numeric formats
+===============
+
+Every quantity is a two's complement integer unless called unsigned. Three
+operations recur:
+
+* ``rnd(x, s) = floor((x + 2^(s-1)) / 2^s)``, rounding half up (towards plus
+  infinity) on an arithmetic shift right by ``s``;
+* ``sat16(x)`` and ``sat32(x)`` clamp to the signed 16-bit or 32-bit range;
+* a 32-bit saturating accumulator starts at 0 and takes
+  ``acc = sat32(acc + sat32(term))`` for each term in the stated order.
+
+Complex numbers are pairs (re, im) of equal width. ``conj`` negates im.
+
+Twiddles
+--------
+
+``W[m] = (C[m], S[m])``, m = 0 to 15, approximates ``exp(-j 2 pi m / 16)`` in
+12-bit Q1.11: ``C[m] = clamp(floor(2048 cos(2 pi m/16) + 0.5))`` and
+``S[m] = clamp(floor(-2048 sin(2 pi m/16) + 0.5))``, clamped to -2048 to 2047.
+
+.. list-table::
+   :header-rows: 1
+
+   * - m
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - C
+     - 2047
+     - 1892
+     - 1448
+     - 784
+     - 0
+     - -784
+     - -1448
+     - -1892
+     - -2048
+     - -1892
+     - -1448
+     - -784
+     - 0
+     - 784
+     - 1448
+     - 1892
+   * - S
+     - 0
+     - -784
+     - -1448
+     - -1892
+     - -2048
+     - -1892
+     - -1448
+     - -784
+     - 0
+     - 784
+     - 1448
+     - 1892
+     - 2047
+     - 1892
+     - 1448
+     - 784
+
+Correlation
+-----------
+
+Let ``x[f]`` be the sample of port p, antenna a, instance t at frequency unit
+f = 0 to 7 (16-bit I and Q).
+
+Delay stage. For every delay bin d = 0 to 15, a 32-bit saturating accumulator
+takes the terms ``x[f] W[(f d) mod 16]`` for f = 0 to 7 in order, with
+``re = xr C - xi S`` and ``im = xr S + xi C`` (exact 29-bit products). The
+result is ``X[t][d] = sat16(rnd(acc, 15))``, re and im alike. The sums are
+bounded by 8 x 2^15 x 2^11 x 1.42 < 2^31, so neither saturation is reachable;
+both are built.
+
+Doppler stage. For every Doppler bin k = 0 to 3,
+``Y = sum over t = 0..3 of X[t][d] (-j)^((t k) mod 4)``, exact in 18 bits,
+where multiplying by ``-j`` maps (re, im) to (im, -re). Then
+``Yq = sat16(rnd(Y, 2))`` for re and im, and the antenna's power is the
+unsigned 32-bit ``Yq.re^2 + Yq.im^2``.
+
+Atom power. The atom index is ``alpha = 16 k + d`` (6 bits). Its power for a
+port is the sum of the four antennas' powers, an exact unsigned 34-bit value.
+
+Selection
+---------
+
+For the port being computed, the running maximum compares 40-bit keys
+``{power[33:0], ~alpha[5:0]}`` as unsigned numbers, so a higher power wins
+and equal powers go to the lower index, in whatever order the atoms arrive.
+Atoms already chosen for that port in the current report are left out. At the
+end of a port its best power and atom index are stored (16 entries). Every
+port always has an atom left, since K is at most 8.
+
+The choice at each iteration is the stored port with the highest best power,
+ties to the lower port number, among ports 0 to P - 1. Once Le distinct ports
+have been chosen in the report, only those ports can be chosen.
+
+Atom generation and MGS
+-----------------------
+
+Iteration i (0 to K - 1) chooses port p and atom ``alpha = (d, k)``. The atom
+has 32 entries, indexed ``e = 8 t + f``. With ``m = (f d + 4 t k) mod 16``,
+entry e is ``g[e] = (4 C[m], -4 S[m])``, the conjugate twiddle in Q1.13
+(magnitude about 0.25, so that ``||g|| = 1.41``).
+
+``v = g``. For every earlier iteration j of the same port, in ascending j:
+
+* ``R[j][i] = sat16(rnd(acc, 16))`` (Q2.14), where a 32-bit saturating
+  accumulator takes ``conj(q_j[e]) v[e]`` for e = 0 to 31, each term
+  ``re = qr vr + qi vi``, ``im = qr vi - qi vr``;
+* ``v[e] = sat16(rnd(v[e] x 2^14 - R[j][i] q_j[e], 14))`` for re and im, where
+  ``R q`` is the exact complex product.
+
+By the Cauchy-Schwarz bound no partial sum of ``R`` exceeds 1.42 x 2^30, so the
+order of accumulation cannot change the result.
+
+Norm. ``n = sum over e of vr^2 + vi^2``, unsigned, exact in 32 bits.
+
+Reciprocal square root. The smallest ``s`` from 0 to 15 with
+``n x 4^s >= 2^30`` is found (s = 15 if none), ``mn = (n x 4^s) mod 2^32``,
+``idx = mn[31:24]`` and ``T = RSQ[idx]``, where the 10-bit table holds, for
+idx = 64 to 255, ``RSQ[idx] = min(1023, floor(512 sqrt(256 / (idx + 0.5)) + 0.5))``
+(1020 at idx 64 down to 513 at idx 255). For idx below 64 (only when n = 0),
+``T = 0``. The pair (T, s) stands for ``1/||v|| = T x 2^s / 2^10`` in the
+units of ``v``.
+
+``q_i[e] = sat16(rnd(v[e] x T x 2^s, 10))`` for re and im. ``1/R[i][i]`` is
+kept as the pair (T_i, s_i).
+
+Storage. q_i is written to atom memory words ``16 i + w`` (w = 0 to 15) for
+i = 0 to 6; word w holds ``q[2w]`` in bits 31:0 and ``q[2w+1]`` in bits 63:32,
+each with re in the low half. The last iteration's q is not stored.
+
+Residual
+--------
+
+The residual ``r_a`` of port p and antenna a is the 32 words' samples in bank a
+of the reported set, entry ``e = 8 t + f`` at word ``e / 2``, the same layout
+as q.
+
+Coefficient. A 32-bit saturating accumulator takes ``conj(q[e]) r_a[e]`` for
+e = 0 to 31 in order (re and im as for R). Here saturation is reachable with
+large inputs, so the order is part of the format.
+``c[i][a] = sat16(rnd(acc, 18))`` (Q4.12). It is written to atom memory word
+``112 + 2 i + a / 2``, antenna a even in bits 31:0.
+
+Update, for every iteration except the last:
+``r_a[e] = sat16(rnd(r_a[e] x 2^12 - c[i][a] q[e], 12))``, rounded half up to
+16 bits, written back in place.
+
+Coefficients of the raw atoms
+-----------------------------
+
+The coefficients c belong to the orthonormal q basis, while the report names
+raw atoms, so the report first solves ``R b = c`` for each port and antenna.
+For iterations m = K - 1 down to 0 and every antenna a, a 32-bit saturating
+accumulator starts at ``c[m][a] x 2^14`` and takes the terms
+``-R[m][j] b[j][a]`` for every later iteration j of the same port, in
+ascending j. Then ``u = sat16(rnd(acc, 14))`` and
+``b[m][a] = sat16(rnd(u x T_m x 2^(s_m), 10))`` (Q4.12).
+
+Co-phasing and quantization
+---------------------------
+
+The strongest atom ``s`` has the highest ``P_m = sum over a of |b[m][a]|^2``
+(exact, unsigned 34 bits), ties to the lower m. Every atom's coefficient is
+then weighted by the strongest atom's coefficient itself, antenna by antenna,
+and summed:
+
+``z_m = sum over a of conj(b[s][a]) b[m][a]`` (exact, 36 bits).
+
+So ``z_s = P_s`` is real and non-negative, and by Cauchy-Schwarz
+``|z_m| <= sqrt(P_s P_m) <= P_s``: no atom can exceed the strongest, and an
+antenna on which the strongest atom is zero contributes nothing.
+
+Normalization. ``sh = max(0, bitlength(P_s) - 16)``, ``zs = P_s >> sh`` and
+``zm = (z_m.re >> sh, z_m.im >> sh)``, arithmetic shifts.
+
+Amplitude. With ``A = zm.re^2 + zm.im^2`` and ``B = zs^2``, the code is the
+number of n in 0 to 6 for which ``A x 65536 < B x TH[n]``, where
+``TH = 46396, 23253, 11654, 5841, 2927, 1467, 735``
+(``floor(65536 x 10^(-(3n + 1.5)/10) + 0.5)``). A ratio above the strongest,
+which only rounding could give, reads code 0. With ``P_s = 0`` every code
+is 0.
+
+Phase. The index is the ``p`` in 0 to 15 with the largest
+``zm.re C[p] - zm.im S[p]``, ties to the lower p. The strongest atom reads
+amplitude 0 and phase 0.
+
+Schedule and throughput
+=======================
+
+For each good packet the engine runs, on its set:
+
+1. the full pass: every port 0 to P - 1 through the lanes, 3,072/N cycles a
+   port, back to back;
+2. K iterations, each a choice, an update slot of at most 512 cycles (MGS,
+   the coefficient stream and, except in the last iteration, the residual
+   rewrite), and, except in the last, a recompute of the chosen port
+   (3,072/N cycles);
+3. back-substitution, co-phasing and quantization, and the write of the
+   report into the FIFO; the set is then released.
+
+The latency of a report is counted from the cycle after its packet's last
+measurement word to the cycle in which its last beat is accepted with
+``rpt_tready`` high and the engine otherwise idle. It must not exceed
+``49,152/N + 8 x (3,072/N + 512)`` for K = 8 and P = 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - N = 2
+     - N = 4
+     - N = 8
+   * - full pass, 16 x 3,072/N
+     - 24,576
+     - 12,288
+     - 6,144
+   * - 8 update slots of 512
+     - 4,096
+     - 4,096
+     - 4,096
+   * - 7 recomputes of 3,072/N
+     - 10,752
+     - 5,376
+     - 2,688
+   * - overhead budget, 3,072/N
+     - 1,536
+     - 768
+     - 384
+   * - latency bound
+     - 40,960
+     - 22,528
+     - 13,312
+
+The overhead budget covers pipeline fill and drain, the eight choices,
+back-substitution and formatting. To stay inside it, a lane starts the next
+port's bank reads while the last powers of the current port drain, and the last
+update slot computes only the coefficients. At N = 8 the budget leaves about
+20 cycles per iteration for turnarounds, so that build is the tightest.
+
+The interval between reports with a full packet always waiting is at most
+24,000 cycles at N = 4 (the goal ``bench_report_cycles``). The bench prints
+``FIGURE latency_cycles`` and ``FIGURE report_cycles``.
+
+Micro-architecture
+==================
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Count
+     - Job
+   * - ``kangaroo_csi``
+     - 1
+     - top: units, distance pipelines, reset tree
+   * - ``csi_chain``
+     - 1
+     - west and east chain registers and the ingest copy register
+   * - ``csi_ingest``
+     - 1
+     - tag filter, configuration, packet length check, set claim, write bus
+   * - ``csi_bank_pair``
+     - 4
+     - set 0 and set 1 banks of one antenna, their pin registers, access select
+   * - ``csi_lane``
+     - N
+     - delay DFT, Doppler DFT, antenna powers
+   * - ``csi_inter``
+     - 1
+     - intermediate memory and its slotted lane access
+   * - ``csi_select``
+     - 1
+     - power sum, running maximum, per-port best, choice under the port limit
+   * - ``csi_mgs``
+     - 1
+     - atom generation, MGS, norm, reciprocal square root, atom memory, R factor
+   * - ``csi_residual``
+     - 4
+     - coefficient and read-modify-write of one antenna's residual
+   * - ``csi_report``
+     - 1
+     - back-substitution, co-phasing, quantization, report FIFO, AXI4-Stream
+   * - ``csi_control``
+     - 1
+     - set roles, full pass, iteration loop, hand-off to the report
+   * - ``csi_pipe``
+     - many
+     - registered stages on streams that cross the length
+   * - ``sram_256x64``, ``sram_128x64``
+     - 8, 2
+     - wrappers of ``fakeram_256x64`` and ``fakeram7_128x64``
+   * - ``clock_gate``
+     - several
+     - wrapper of ``ICGx1_ASAP7_75t_R``
+   * - ``sync_cell``
+     - 1
+     - two-flop synchronizer
+
+Every unit takes ``clk`` and a synchronous, active-high ``rst`` from its own
+leaf of the reset tree. Units with a clock gate also take ``scan_en`` for the
+gate's test enable.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Ports
+   * - ``sram_256x64``
+     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+   * - ``sram_128x64``
+     - ``clk``, ``ce``, ``we``, ``addr[6:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+   * - ``clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+   * - ``sync_cell``
+     - ``clk``, ``d``, ``q``
+   * - ``csi_pipe #(WIDTH, STAGES)``
+     - ``clk``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``; no reset, STAGES >= 0
+
+The memory wrappers hold no logic: the user registers every input next to the
+pins and captures every output next to them. A memory's read data is valid
+only in the cycle after a read (``ce`` high, ``we`` low); in every other cycle
+the behavioural model drives X, so nothing may use it then. A clock gate's
+``enable`` is the unit's enable ORed with its ``rst``.
+
+Cross-unit interfaces
+---------------------
+
+Ingest to control and bank pairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``set_free``
+     - 2
+     - control to ingest: set s may be claimed
+   * - ``claim``, ``claim_set``
+     - 1, 1
+     - one-cycle pulse: a packet's first word took set ``claim_set``
+   * - ``done``, ``done_set``, ``done_good``
+     - 1, 1, 1
+     - one-cycle pulse at a claimed packet's last word; good or discarded
+   * - ``pkt_group``, ``pkt_ports_m1``, ``pkt_atoms_m1``, ``pkt_limit_m1``
+     - 3, 4, 3, 4
+     - configuration latched at the packet's first word, valid with ``done``
+   * - ``pkt_discards``, ``pkt_drops``
+     - 5, 5
+     - counts attached to a good packet, valid with ``done`` and ``done_good``
+   * - ``wr_valid``, ``wr_set``, ``wr_antenna``, ``wr_addr``, ``wr_data``
+     - 1, 1, 2, 8, 64
+     - bank write bus; the top pipelines it to the pairs
+
+Control waits at least 8 cycles after ``done`` before the engine's first read
+of that set, so that the pipelined writes have landed.
+
+Control to the update and report units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``report_set``
+     - 1
+     - set that the lanes and residuals access, to every bank pair
+   * - ``upd_start``
+     - 1
+     - one-cycle pulse: start iteration ``upd_iter`` on ``upd_port``, ``upd_atom``
+   * - ``upd_iter``, ``upd_port``, ``upd_atom``, ``upd_last``
+     - 3, 4, 6, 1
+     - valid with ``upd_start``; ``upd_last`` skips the residual rewrite
+   * - ``upd_done``
+     - 1
+     - one-cycle pulse, no earlier than the cycle after the last residual
+       write request of the slot
+   * - ``rpt_start``
+     - 1
+     - one-cycle pulse after the last iteration's ``upd_done``
+   * - ``rpt_group``, ``rpt_ports_m1``, ``rpt_limit_m1``, ``rpt_atoms_m1``, ``rpt_discards``, ``rpt_drops``
+     - 3, 4, 4, 3, 5, 5
+     - header fields, valid with ``rpt_start``
+   * - ``rpt_done``
+     - 1
+     - one-cycle pulse when the whole report is in the FIFO; the set is then
+       released
+
+Residual and bank pair of antenna a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``res_rd``, ``res_wr``, ``res_addr``, ``res_wdata``
+     - 1, 1, 8, 64
+     - residual request to the reported set of the pair
+   * - ``rdata``
+     - 64
+     - read data of the pair's reported set, shared with the lanes
+
+A request presented at a bank pair's ports in cycle c reaches the memory pins
+in cycle c + 1 (the pair's input register). Read data is on ``rdata`` in
+cycle c + 3 (memory output in c + 2, captured into the pair's output register).
+The residual presents a word's write 7 cycles after its read request, so read
+and write at the pins are 7 cycles apart, reads on even and writes on odd
+cycles of a stream.
