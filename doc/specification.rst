@@ -247,9 +247,18 @@ Packet outcomes:
      - dropped: its words are ignored up to ``last``; the drop count rises by 1
        at the first word
 
+Only the instance's own measurement words open and close a packet: ``last``
+on a word of another group, on a configuration or reserved word, or on a word
+with ``chain_in_valid`` low is ignored. A dropped packet counts as open until
+its ``last``, exactly like a claimed one. A configuration word that disables
+the instance inside an open packet does not cut the packet, which completes
+and is reported; own-group words are then ignored, without a count, while the
+instance is disabled.
+
 Words beyond P x 64 in a too-long packet are not written. The discard and drop
-counts saturate at 31. Both are attached to the next good packet and cleared
-in the same cycle, so each appears in the header of the report of the next
+counts saturate at 31. A discard counts at the packet's ``last`` and a drop at
+its first word. Both are attached to the next good packet at its ``last`` and
+cleared in the same cycle, so each appears in the header of the report of the next
 good packet that completes after it. A packet of one word that is both first
 and last is a discarded packet for every P.
 
@@ -397,7 +406,10 @@ operations recur:
 * a 32-bit saturating accumulator starts at 0 and takes
   ``acc = sat32(acc + sat32(term))`` for each term in the stated order.
 
-Complex numbers are pairs (re, im) of equal width. ``conj`` negates im.
+Complex numbers are pairs (re, im) of equal width. ``conj`` negates im. A
+complex accumulator is two independent saturating accumulators, one for re
+and one for im, and every product is exact before it is rounded or
+saturated.
 
 Twiddles
 --------
@@ -543,7 +555,11 @@ as q.
 Coefficient. A 32-bit saturating accumulator takes ``conj(q[e]) r_a[e]`` for
 e = 0 to 31 in order (re and im as for R). Here saturation is reachable with
 large inputs, so the order is part of the format.
-``c[i][a] = sat16(rnd(acc, 18))`` (Q4.12). It is written to atom memory word
+``c[i][a] = sat16(rnd(acc, 18))`` (Q4.12). The accumulator's bound maps to
+2.0, so c saturates for an antenna whose energy over the 32 entries exceeds 4
+(a single path above about 0.354 of full scale). The channel estimator's
+scaling must keep the measurements below that; louder ports are reported
+with clipped coefficients, as the model computes them. It is written to atom memory word
 ``112 + 2 i + a / 2``, antenna a even in bits 31:0.
 
 Update, for every iteration except the last:
@@ -556,15 +572,18 @@ Coefficients of the raw atoms
 The coefficients c belong to the orthonormal q basis, while the report names
 raw atoms, so the report first solves ``R b = c`` for each port and antenna.
 For iterations m = K - 1 down to 0 and every antenna a, a 32-bit saturating
-accumulator starts at ``c[m][a] x 2^14`` and takes the terms
-``-R[m][j] b[j][a]`` for every later iteration j of the same port, in
-ascending j. Then ``u = sat16(rnd(acc, 14))`` and
+accumulator starts at ``c[m][a] x 2^14`` (which fits without saturation)
+and takes the terms ``-R[m][j] b[j][a]``, each the negated exact product
+saturated to 32 bits, for every later iteration j of the same port, in
+ascending j. MGS, R and the back-substitution are per port: an iteration is
+orthogonalized only against earlier iterations of its own port. Then ``u = sat16(rnd(acc, 14))`` and
 ``b[m][a] = sat16(rnd(u x T_m x 2^(s_m), 10))`` (Q4.12).
 
 Co-phasing and quantization
 ---------------------------
 
-The strongest atom ``s`` has the highest ``P_m = sum over a of |b[m][a]|^2``
+Co-phasing runs over all K atoms of the report, whatever their ports. The
+strongest atom ``s`` has the highest ``P_m = sum over a of |b[m][a]|^2``
 (exact, unsigned 34 bits), ties to the lower m. Every atom's coefficient is
 then weighted by the strongest atom's coefficient itself, antenna by antenna,
 and summed:
