@@ -127,9 +127,9 @@ Chain
 =====
 
 Every chain input (data, valid, last and tag) appears unchanged on the matching
-chain output exactly two clock cycles later, whatever the instance is doing,
-reset and scan shift excepted (in shift mode the chain registers are part of
-the scan chains). The chain registers have no reset. There is no
+chain output exactly two clock cycles later, whatever the instance is doing, reset
+included. In scan shift mode the chain registers are part of the scan chains
+and the chain is not forwarded. The chain registers have no reset. There is no
 backpressure: a word that the instance cannot take is lost to this instance
 and counted as described below, but it is always forwarded.
 
@@ -260,7 +260,7 @@ counts saturate at 31. A discard counts at the packet's ``last`` and a drop at
 its first word. Both are attached to the next good packet at its ``last`` and
 cleared in the same cycle, so each appears in the header of the report of the next
 good packet that completes after it. A packet of one word that is both first
-and last is a discarded packet for every P.
+and last and finds a free set is discarded for every P.
 
 Measurement sets
 ----------------
@@ -338,7 +338,8 @@ the clock-gate latch (one cycle) and clears every valid bit of every pipeline.
      - a configuration word and then a measurement word are accepted normally
 
 In ``test_mode`` the synchronizer is bypassed and ``rst_n`` drives the
-distribution tree directly.
+distribution tree directly, so the internal reset follows ``rst_n`` by 2
+cycles.
 
 Report stream
 =============
@@ -680,6 +681,9 @@ Units
    * - ``kangaroo_csi``
      - 1
      - top: units, distance pipelines, reset tree
+   * - ``csi_reset``
+     - 1
+     - reset synchronizer, test-mode bypass and the registered distribution tree
    * - ``csi_chain``
      - 1
      - west and east chain registers and the ingest copy register
@@ -765,7 +769,9 @@ Ingest to control and bank pairs:
      - Meaning
    * - ``set_free``
      - 2
-     - control to ingest: set s may be claimed
+     - control to ingest: set s may be claimed; control clears bit s from the
+       cycle after ``claim`` on s until the set is released, and sets it again
+       the cycle after a discarding ``done``
    * - ``claim``, ``claim_set``
      - 1, 1
      - one-cycle pulse: a packet's first word took set ``claim_set``

@@ -1,0 +1,39 @@
+{
+  "top": "kangaroo_csi",
+  "files": [
+    "rtl/sync_cell.sv",
+    "rtl/clock_gate.sv",
+    "rtl/csi_pipe.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/csi_reset.sv",
+    "rtl/csi_chain.sv",
+    "rtl/csi_ingest.sv",
+    "rtl/csi_control.sv",
+    "rtl/csi_bank_pair.sv",
+    "rtl/csi_lane.sv",
+    "rtl/csi_inter.sv",
+    "rtl/csi_select.sv",
+    "rtl/csi_mgs.sv",
+    "rtl/csi_residual.sv",
+    "rtl/csi_report.sv",
+    "rtl/kangaroo_csi.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "kangaroo_csi_tb",
+    "files": ["tb/kangaroo_csi_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/csi_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kangaroo_csi_func.sdc"]},
+  "goal": {"figure": "bench_report_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
