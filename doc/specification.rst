@@ -836,7 +836,7 @@ Residual and bank pair of antenna a:
      - residual request to the reported set of the pair
    * - ``rdata``
      - 64
-     - read data of the pair's reported set, shared with the lanes
+     - read data of the pair's reported set, also read by the lanes
 
 A request presented at a bank pair's ports in cycle c reaches the memory pins
 in cycle c + 1 (the pair's input register). Read data is on ``rdata`` in
