@@ -21,7 +21,8 @@ that by sweeping E over the window (check_timing_invariance):
 * the other cases: E from P x 384 (the full pass alone at N = 8) to
   (P + K + 1) x 768 + K x 512 (the schedule of the specification at N = 4,
   overhead budget included, plus one more overhead budget).  small_n, r1,
-  r2, r12 and enable_between do not depend on timing at all and suit every N;
+  r2, r12, enable_between and cophase do not depend on timing at all and
+  suit every N;
   cfg_change, lengths and reset assume N = 4 (or a faster engine).
 """
 
@@ -569,6 +570,132 @@ def case_enable_between(seed=707):
                 timing_doc="Two good packets take the two sets: no timing dependence.")
 
 
+# ---------------------------------------------------------------------------
+# Co-phasing hazard
+# ---------------------------------------------------------------------------
+
+COPHASE_SIZES = ((2, 3), (2, 4), (3, 3), (3, 4), (4, 3), (4, 4))
+COPHASE_SEEDS = 100
+COPHASE_MIN_RATIO = 1.25
+
+
+def unit_phase_ratios(b):
+    """Amplitude of every atom relative to the strongest under the unit-phase
+    rule: each antenna's coefficient rotated by the strongest atom's unit phase
+    on that antenna, then summed over antennas (floating point).  An antenna
+    on which the strongest atom is zero has no phase and is left out."""
+    s = M.strongest_atom(b)
+    ref = sum(abs(complex(*x)) for x in b[s])
+    ratios = []
+    for m in range(len(b)):
+        z = 0j
+        for x, y in zip(b[s], b[m]):
+            bs = complex(*x)
+            if bs != 0:
+                z += complex(*y) * bs.conjugate() / abs(bs)
+        ratios.append(abs(z) / ref if ref else 0.0)
+    return ratios
+
+
+def report_is_valid(b, codes):
+    """Codes in 0..7, the strongest at code 0 and phase 0, and no atom's z
+    above the strongest's, both exact and after normalization."""
+    s = M.strongest_atom(b)
+    P_s = M.atom_energy(b[s])
+    if codes[s] != (0, 0) or not all(0 <= amp <= 7 for amp, _ in codes):
+        return False
+    for m in range(len(b)):
+        z = M.co_phase(b[s], b[m])
+        zs, zm = M.normalize_z(P_s, z)
+        if z[0] ** 2 + z[1] ** 2 > P_s ** 2 or zm[0] ** 2 + zm[1] ** 2 > zs ** 2:
+            return False
+    return True
+
+
+def random_gain(rng, magnitude):
+    phase = rng.uniform(0, 2 * math.pi)
+    return magnitude * complex(math.cos(phase), math.sin(phase))
+
+
+def cophase_ports(rng, P):
+    """Two paths of amplitude 0.25 on integer atoms, one with its gain on a
+    single antenna (the others at 0.02 to 0.1 of it) and one spread evenly
+    (0.35 to 0.49 on every antenna, so less power), each on a random port;
+    every port may get one weak path at a fractional delay."""
+    taken = set()
+
+    def free_atom():
+        while True:
+            d, k = rng.randrange(16), rng.randrange(4)
+            if (d, k) not in taken:
+                taken.add((d, k))
+                return d, k
+
+    small = rng.uniform(0.02, 0.1)
+    concentrated = [random_gain(rng, 1.0)] + [random_gain(rng, small) for _ in range(3)]
+    rng.shuffle(concentrated)
+    level = rng.uniform(0.35, 0.49)
+    spread = [random_gain(rng, level) for _ in range(M.NUM_ANT)]
+    paths = [[] for _ in range(P)]
+    paths[rng.randrange(P)].append((0.25,) + free_atom() + (concentrated,))
+    paths[rng.randrange(P)].append((0.25,) + free_atom() + (spread,))
+    for p in range(P):
+        for _ in range(rng.randint(0, 1)):
+            gains = [random_gain(rng, rng.uniform(0.3, 1.0)) for _ in range(M.NUM_ANT)]
+            paths[p].append((rng.uniform(0.01, 0.04), rng.uniform(0, 16), rng.randrange(4), gains))
+    return [path_samples(port, noise=0.002, rng=rng) for port in paths]
+
+
+def find_cophase_packet():
+    """First packet, smallest sizes first, whose report is valid while the
+    unit-phase rule puts some atom at COPHASE_MIN_RATIO or more of the
+    strongest.  The strongest atom must be non-zero on every antenna, so that
+    the unit-phase rule is defined there."""
+    for P, K in COPHASE_SIZES:
+        for n in range(COPHASE_SEEDS):
+            seed = 808000 + 1000 * P + 100 * K + n
+            samples = cophase_ports(random.Random(seed), P)
+            _, trace = M.run_engine(samples, P, K, P)
+            s = M.strongest_atom(trace.b)
+            ratios = unit_phase_ratios(trace.b)
+            worst = max(r for m, r in enumerate(ratios) if m != s)
+            if worst >= COPHASE_MIN_RATIO and all(x != (0, 0) for x in trace.b[s]) \
+                    and report_is_valid(trace.b, trace.codes):
+                return P, K, seed, samples, trace, ratios
+    raise RuntimeError("no co-phasing packet found")
+
+
+def case_cophase():
+    P, K, seed, samples, trace, ratios = find_cophase_packet()
+    s = Stream(2, 5)
+    s.idle(2)
+    s.cfg(M.make_config(1, 5, P=P, K=K, L=P))
+    s.packet(M.samples_to_words(samples))
+    tail = (P + K + 1) * 1536 + K * 512
+    s.idle(tail)
+    strongest = trace.strongest
+    P_s = M.atom_energy(trace.b[strongest])
+    worst = max((m for m in range(K) if m != strongest), key=lambda m: ratios[m])
+    atoms = "; ".join(
+        "atom %d (port %d, d %d, k %d): P_m / P_s %.3f, unit-phase ratio %.3f, code %d, "
+        "phase %d" % (m, trace.ports[m], trace.alphas[m] & 15, trace.alphas[m] >> 4,
+                      M.atom_energy(trace.b[m]) / P_s, ratios[m], trace.codes[m][0],
+                      trace.codes[m][1]) for m in range(K))
+    doc = ("Co-phasing hazard: instance 2, group 5, P = %d, K = %d, L = %d.  One path has its "
+           "gain on a single antenna and another is spread evenly over the four antennas "
+           "with less power (packet found by a seeded search, seed %d).  Under the unit-phase "
+           "rule (each antenna's coefficient rotated by the strongest atom's unit phase on "
+           "that antenna, then summed), atom %d would sum to %.3f times the strongest, "
+           "which no amplitude code can represent.  With conj(b_s) weighting, as specified, "
+           "atom %d is the strongest and the codes are %s with phases %s.  Per atom: %s."
+           % (P, K, P, seed, worst, ratios[worst], strongest,
+              ", ".join(str(c[0]) for c in trace.codes),
+              ", ".join(str(c[1]) for c in trace.codes), atoms))
+    tdoc = ("One packet, then %d idle lines ((P + K + 1) x 1,536 + K x 512, the schedule at "
+            "N = 2 plus one overhead budget): no timing dependence, suits every N." % tail)
+    return Case("cophase", s, lat_window_small, doc, timing_doc=tdoc)
+
+
 def all_cases(lat_min, lat_max):
     return [
         ("workload", lambda: case_workload(lat_min, lat_max)),
@@ -581,6 +708,7 @@ def all_cases(lat_min, lat_max):
         ("small_n", case_small_n),
         ("reset", case_reset),
         ("enable_between", case_enable_between),
+        ("cophase", case_cophase),
     ]
 
 

@@ -463,6 +463,40 @@ def test_case_e_all_zero_packet():
         [(0, 0, 0, 0, 0), (0, 1, 0, 0, 0), (0, 2, 0, 0, 0)]
 
 
+def test_unit_phase_rule_on_case_c():
+    """The unit-phase rule on (c) sums to 1030 for s and 1920 for m."""
+    ratios = G.unit_phase_ratios([[(1000, 0), (10, 0), (10, 0), (10, 0)], [(480, 0)] * 4])
+    assert ratios[0] == 1.0
+    assert ratios[1] == pytest.approx(1920 / 1030)
+
+
+def test_cophase_case():
+    """The cophase case: the unit-phase rule puts an atom above the strongest,
+    while conj(b_s) weighting gives a valid report with that atom below it."""
+    res, beats, _ = case_reports(G.case_cophase())
+    assert len(res.packets) == 1
+    cfg = res.packets[0].cfg
+    samples = M.words_to_samples(res.packets[0].words, cfg.P)
+    _, tr = M.run_engine(samples, cfg.P, cfg.K, cfg.L)
+    s = tr.strongest
+    ratios = G.unit_phase_ratios(tr.b)
+    worst = max((m for m in range(cfg.K) if m != s), key=lambda m: ratios[m])
+    assert ratios[worst] > 1
+    P_s = M.atom_energy(tr.b[s])
+    assert M.atom_energy(tr.b[worst]) < P_s
+
+    codes = [(b["amp"], b["phase"]) for b in beats[1:]]
+    assert codes == tr.codes
+    assert all(0 <= amp <= 7 for amp, _ in codes)
+    assert codes[s] == (0, 0)
+    assert codes[worst][0] >= 1
+    for m in range(cfg.K):
+        z = M.co_phase(tr.b[s], tr.b[m])
+        assert z[0] ** 2 + z[1] ** 2 <= P_s ** 2
+        zs, zm = M.normalize_z(P_s, z)
+        assert zm[0] ** 2 + zm[1] ** 2 <= zs ** 2
+
+
 def test_full_scale_inputs_do_not_break():
     rng = random.Random(3)
     ports = [G.full_range_noise_port(rng), G.full_scale_tone_port(6, 1)]
@@ -594,7 +628,7 @@ def read_hex(path):
 
 
 @pytest.mark.parametrize("name", ["r1", "r2", "r12", "small_n", "enable_between",
-                                  "cfg_change", "lengths", "reset"])
+                                  "cfg_change", "lengths", "reset", "cophase"])
 def test_generated_files_are_current(name, tmp_path):
     """tests/cases/<name> equals what the generator makes now."""
     if not os.path.isdir(os.path.join(CASES_DIR, name)):
@@ -607,7 +641,7 @@ def test_generated_files_are_current(name, tmp_path):
 
 
 @pytest.mark.parametrize("name", ["workload", "stall", "cfg_change", "lengths", "r1", "r2",
-                                  "r12", "small_n", "reset", "enable_between"])
+                                  "r12", "small_n", "reset", "enable_between", "cophase"])
 def test_generated_files_consistent(name):
     """words.hex replayed through the model gives reports.hex; meta agrees."""
     d = os.path.join(CASES_DIR, name)
