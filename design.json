@@ -20,20 +20,60 @@
     "rtl/kangaroo_csi.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "kangaroo_csi_tb",
-    "files": ["tb/kangaroo_csi_tb.sv"],
+    "files": [
+      "tb/kangaroo_csi_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=cfg_change",
+      "+test=lengths",
+      "+test=stall",
+      "+test=reset_traffic",
+      "+test=reset_beats",
+      "+test=reset_random",
+      "+test=directed",
+      "+test=enable_between",
+      "+test=small"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/csi_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kangaroo_csi_func.sdc"]},
-  "goal": {"figure": "bench_report_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kangaroo_csi_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_report_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

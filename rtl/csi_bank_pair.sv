@@ -93,19 +93,14 @@ module csi_bank_pair (
   assign rdata = rdata_hold;
 
   // CHECKS
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(wr_valid && engine_req && wr_set == report_set))
-        else $error("bank pair: ingest write and engine access on one bank");
-      assert (!(res_wr && (res_rd || lane_rd)))
-        else $error("bank pair: read and write request in one cycle");
-      assert (!(lane_rd && (res_rd || res_wr)))
-        else $error("bank pair: lane read during a residual access");
-      assert (!(wr_valid && report_busy && wr_set == report_set))
-        else $error("bank pair: ingest writes the set being reported");
-    end
-  end
-`endif
+  // An unknown reset disables them, so four-state runs start quietly.
+  ingest_apart_from_engine: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(wr_valid && engine_req && wr_set == report_set));
+  no_read_with_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(res_wr && (res_rd || lane_rd)));
+  lane_apart_from_residual: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(lane_rd && (res_rd || res_wr)));
+  ingest_apart_from_report: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(wr_valid && report_busy && wr_set == report_set));
 
 endmodule

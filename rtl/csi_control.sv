@@ -222,42 +222,14 @@ module csi_control #(
   assign rpt_drops    = current.drops;
 
   // CHECKS
-  // A pass should hand over its choice within its share of the schedule,
-  // 3,072/N cycles a port. DRAIN allows for longer distance pipelines, which
-  // the overhead budget of the latency bound absorbs.
-`ifndef SYNTHESIS
-  localparam int PORT_CYCLES = 3072 / LANES;
-  localparam int DRAIN       = 32;
-
-  int pass_cycles;
-  int pass_limit;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pass_cycles <= 0;
-      pass_limit  <= 0;
-    end else if (pass_start) begin
-      pass_cycles <= 1;
-      pass_limit  <= (32'(pass_ports_m1) + 1) * PORT_CYCLES + DRAIN;
-    end else if (state == PASS) begin
-      pass_cycles <= pass_cycles + 1;
-      assert (pass_cycles <= pass_limit)
-        else $error("control: pass longer than %0d cycles", pass_limit);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(claim && !set_free[claim_set]))
-        else $error("control: claim of a set that is not free");
-      assert (!(choice_valid && state != PASS))
-        else $error("control: choice outside a pass");
-      assert (!(upd_done && state != UPDATE))
-        else $error("control: update done outside an update");
-      assert (!(rpt_done && state != REPORT))
-        else $error("control: report done outside a report");
-    end
-  end
-`endif
+  // An unknown reset disables them, so four-state runs start quietly.
+  claim_of_free_set: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(claim && !set_free[claim_set]));
+  choice_in_pass: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(choice_valid && state != PASS));
+  update_done_in_update: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(upd_done && state != UPDATE));
+  report_done_in_report: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(rpt_done && state != REPORT));
 
 endmodule

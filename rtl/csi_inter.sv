@@ -81,12 +81,8 @@ module csi_inter #(
   assign rdata = rdata_hold;
 
   // CHECKS
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst)
-      assert ($onehot0(lane_req))
-        else $error("intermediate memory: two lanes in one slot");
-  end
-`endif
+  // An unknown reset disables it, so four-state runs start quietly.
+  one_lane_a_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (lane_req & (lane_req - 1'b1)) == '0);
 
 endmodule

@@ -707,17 +707,12 @@ module csi_lane #(
              || square_valid || energy_valid || power_valid || inter_req || bank_rd != '0;
 
   // CHECKS
-`ifndef SYNTHESIS
-  always_ff @(posedge gated_clk) begin
-    if (!rst) begin
-      assert (!(start && active))
-        else $error("lane %0d: pass started while busy", INDEX);
-      assert (!(port_begin && read_active))
-        else $error("lane %0d: reads of the previous port still pending", INDEX);
-      assert (!(return_valid && readout_active && readout_index != 3'd7))
-        else $error("lane %0d: Doppler group returned during readout", INDEX);
-    end
-  end
-`endif
+  // An unknown reset disables them, so four-state runs start quietly.
+  start_when_idle: assert property (@(posedge gated_clk) disable iff (rst !== 1'b0)
+    !(start && active));
+  port_after_reads: assert property (@(posedge gated_clk) disable iff (rst !== 1'b0)
+    !(port_begin && read_active));
+  return_after_readout: assert property (@(posedge gated_clk) disable iff (rst !== 1'b0)
+    !(return_valid && readout_active && readout_index != 3'd7));
 
 endmodule

@@ -1203,13 +1203,13 @@ module csi_mgs #(
 
   // ASSERTIONS
 
-  one_lane_launch: assert property (@(posedge clk) disable iff (rst)
+  one_lane_launch: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     32'(next_project) + 32'(next_norm) + 32'(next_scale) + 32'(next_term) + 32'(next_solve) + 32'(next_cophase) <= 1);
 
-  subtract_fetch_alone: assert property (@(posedge clk) disable iff (rst)
+  subtract_fetch_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(launch_valid && (launch_op == OP_SUBTRACT) && (project_fetch || ((state == ST_NORM) && (count >= 8'd1) && (count <= 8'd16)))));
 
-  one_memory_request: assert property (@(posedge clk) disable iff (rst)
+  one_memory_request: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     32'(read_request) + 32'(post_valid && (post_op == OP_SCALE) && (cur_iter != 3'd7)) + 32'(coef_write != 2'd0) <= 1);
 
 endmodule

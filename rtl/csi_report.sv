@@ -709,11 +709,11 @@ module csi_report (
 
   // ASSERTIONS
 
-  power_spacing: assert property (@(posedge clk) disable iff (rst) !(solve_valid && !solve_half && power_busy && (power_step != 3'd3)));
+  power_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(solve_valid && !solve_half && power_busy && (power_step != 3'd3)));
 
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (rst) !(fifo_write && (fifo_count == 5'(FIFO_DEPTH)) && !fifo_pop));
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fifo_write && (fifo_count == 5'(FIFO_DEPTH)) && !fifo_pop));
 
-  one_multiplier_launch: assert property (@(posedge clk) disable iff (rst)
+  one_multiplier_launch: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     32'(power_busy) + 32'(threshold_launch) + 32'(atom_active) + 32'(state == ST_SETUP) <= 1);
 
 endmodule

@@ -398,11 +398,11 @@ module csi_residual (
 
   // ASSERTIONS
 
-  requests_apart: assert property (@(posedge clk) disable iff (rst) !(request_q && tag_valid[1]));
+  requests_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(request_q && tag_valid[1]));
 
-  no_read_with_write: assert property (@(posedge clk) disable iff (rst) !(res_rd && res_wr));
+  no_read_with_write: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(res_rd && res_wr));
 
-  write_within_eight: assert property (@(posedge clk) disable iff (rst)
+  write_within_eight: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !res_wr
     || ($past(res_rd, 1) && $past(res_addr, 1) == res_addr)
     || ($past(res_rd, 2) && $past(res_addr, 2) == res_addr)

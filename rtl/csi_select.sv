@@ -357,20 +357,10 @@ module csi_select #(
   assign unused = ^unused_lane;
 
   // CHECKS
-`ifndef SYNTHESIS
-  logic [LANES-2:0] valid_before;
-
-  always_ff @(posedge clk)
-    valid_before <= power_valid[LANES-2:0];
-
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(scan_active && stored_valid))
-        else $error("select: port stored during the scan");
-      assert ((power_valid[LANES-1:1] & ~valid_before[LANES-2:0]) == '0)
-        else $error("select: lanes out of step");
-    end
-  end
-`endif
+  // An unknown reset disables them, so four-state runs start quietly.
+  no_store_during_scan: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(scan_active && stored_valid));
+  lanes_in_step: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (power_valid[LANES-1:1] & ~$past(power_valid[LANES-2:0])) == '0);
 
 endmodule
