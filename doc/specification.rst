@@ -31,6 +31,44 @@ N must divide the work evenly over four antennas and sixteen delay bins, so
 only 2, 4 and 8 are legal. The choice of N for the hardened macro is recorded
 in `Size and choice of N`_.
 
+Size and choice of N
+====================
+
+The design was synthesized at every legal N from the same RTL (SS corner,
+LVT first, registers kept, before scan and layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - Cells
+     - Registers
+     - Cell area (um2, memories included)
+     - Report interval with a packet waiting
+   * - 2
+     - 84,394
+     - 16,776
+     - 18,255
+     - about 37,000 cycles, estimated from the schedule (not measured)
+   * - 4
+     - 101,302
+     - 19,744
+     - 20,639
+     - 18,483 cycles (bench workload run)
+   * - 8
+     - 139,106
+     - 27,017
+     - 26,016
+     - 9,744 cycles (bench workload run, regression at N = 8)
+
+N = 2 comes nearest the estimate of 50,000 cells, but its report interval
+breaks the 24,000-cycle target, which is stated at N = 4 and is a locked goal.
+We therefore build N = 4, the planned value. The cell count at N = 4 is about
+twice the estimate, because the update unit (MGS with its R factor, working
+vector and two complex multiply-accumulate units, about 24,000 cells), the
+four residual slices (about 5,000 each) and the report formatter (about 8,000)
+were larger than planned. Nothing was padded or removed to move the count.
+
 Ports
 =====
 
@@ -544,7 +582,8 @@ kept as the pair (T_i, s_i).
 
 Storage. q_i is written to atom memory words ``16 i + w`` (w = 0 to 15) for
 i = 0 to 6; word w holds ``q[2w]`` in bits 31:0 and ``q[2w+1]`` in bits 63:32,
-each with re in the low half. The last iteration's q is not stored.
+each with re in the low half. The eighth iteration's q is never needed and is
+not stored.
 
 Residual
 --------
@@ -704,13 +743,15 @@ Units
      - power sum, running maximum, per-port best, choice under the port limit
    * - ``csi_mgs``
      - 1
-     - atom generation, MGS, norm, reciprocal square root, atom memory, R factor
+     - atom generation, MGS, norm, reciprocal square root, atom memory, R factor,
+       and the back-substitution on its two complex multiply-accumulate units
    * - ``csi_residual``
      - 4
      - coefficient and read-modify-write of one antenna's residual
    * - ``csi_report``
      - 1
-     - back-substitution, co-phasing, quantization, report FIFO, AXI4-Stream
+     - starts the back-substitution, strongest atom, co-phasing, quantization,
+       report FIFO, AXI4-Stream
    * - ``csi_control``
      - 1
      - set roles, full pass, iteration loop, hand-off to the report
@@ -844,3 +885,35 @@ cycle c + 3 (memory output in c + 2, captured into the pair's output register).
 The residual presents a word's write 7 cycles after its read request, so read
 and write at the pins are 7 cycles apart, reads on even and writes on odd
 cycles of a stream.
+
+Lanes and selection
+-------------------
+
+Each lane has one complex multiply-accumulate unit for the delay stage. The
+Doppler stage of a port starts as soon as the first delay results of that port
+are in the intermediate memory, so the two stages overlap and a port still
+takes 3,072/N cycles. Lane i writes at fixed phases of a 16-cycle frame and
+reads only in cycles that carry no write, so the lanes use the single memory
+port in fixed slots without arbitration. Lane i owns the memory words from
+``i x 128/N`` on; a word holds ``X[t][2m]`` in bits 31:0 and ``X[t][2m+1]`` in
+bits 63:32.
+
+At N = 8 the even lanes (delay bins 0 to 7) and the odd lanes (8 to 15)
+deliver atoms in the same cycles, so selection keeps two running maxima, each
+a single-cycle compare and select, and merges them with one compare when the
+port is stored. The merge is exact because the 40-bit keys are a total order.
+
+A bank pair's output register captures only in the cycle after a read and
+holds its word until the next read, so the odd lane at N = 8 can take the same
+word one cycle after the even lane.
+
+Update slot and report
+----------------------
+
+The update slot lasts ``108 + 37 j`` cycles with two distance stages each way,
+where j is the number of earlier atoms of the same port, and 335 cycles in the
+worst case (j = 7, which is always the last slot and has no rewrite). The
+schedule's 512 cycles are an upper bound, and control moves on at
+``upd_done``. The back-substitution and formatting take at most 150 cycles for
+K = 8. The report FIFO is 17 entries plus the output register.
+

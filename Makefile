@@ -1,0 +1,31 @@
+DESIGN = kangaroo_csi
+
+# The RTL in the order of the design description, else every file in rtl/.
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place picture check-place check-floorplan ci clean
+
+synth: $(NETLIST)
+
+floorplan: $(FLOW_WORK)/floorplan.done
+
+place: $(FLOW_WORK)/place.done
+
+picture: $(FLOW_WORK)/placed.png
+
+check-place: $(FLOW_WORK)/check_place.log
+
+check-floorplan: $(FLOW_WORK)/place.done
+	python3 scripts/check_floorplan.py --config flow/config.mk \
+		--floorplan $(FLOW_DEFS)/2_4_floorplan_pdn.def --placed $(FLOW_DEFS)/3_5_place_dp.def
+	FLOW_WORK=$(FLOW_WORK) FLOW_DEFS=$(FLOW_DEFS) tests/check_floorplan/run.sh
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) check-place check-floorplan
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DEFS)/3_5_place_dp.def
+
+clean:
+	rm -rf $(FLOW_WORK) $(SYNTH_DIR)

@@ -1,0 +1,5 @@
+source constraints/kangaroo_csi_func.sdc
+
+# The flow leaves scan_en free so that the scan hops into gated registers are
+# timed and get hold repair. Sign-off holds it by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,63 @@
+export PLATFORM    = asap7
+export DESIGN_NAME = kangaroo_csi
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export FLOW_DIR
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform's list plus DFFHQx4 and DFFLQx4, which have no scan twin, so
+# that every register maps to DFFHQN for the swap to SDFH. It is an override
+# because the platform assigns the list after this file.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/kangaroo_csi_flow.sdc
+
+# FLOORPLAN
+# The core holds the standard cells of the first synthesis (14,298 um2), their
+# growth in the scan swap (19,744 flops at 0.0729 um2) and the 6,340 um2 of
+# SRAM at 0.53 utilization: 41,656 um2 in a 4:1 outline. The die is 38 M9
+# pitches of 10.8 um wide. The core top lies on row 380 of the die, since a
+# memory flush with it then has its M4 pins on the M4 tracks (a row index of 4
+# modulo 8), and the bottom margin takes up the rest.
+export DIE_AREA  = 0 0 410.4 103.68
+export CORE_AREA = 1.08 0.54 409.32 102.6
+
+export M9_PITCH        = 10.8
+export SRAM_CHANNEL    = 12.0
+export REPORT_GAP      = 20.0
+export CHANNEL_MOUTH   = 5.4
+export CHAIN_COLUMN    = 4.32
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rc.tcl
+
+# ROUTING LAYERS
+# Signals stay on M1 to M7. M1 carries only the cells' own pins, so the
+# router starts at M2, and M8 and M9 are left to the power mesh.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export SCAN_CHAINS           = 8
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
