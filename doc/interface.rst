@@ -392,6 +392,11 @@ The stream follows AXI4-Stream with only TDATA, TVALID, TLAST and TREADY.
    * - reset
      - the only case in which ``rpt_tvalid`` falls before its beat has moved
 
+Beats already stored in the report FIFO (17 entries plus the output register,
+which hold two reports of up to 9 beats) leave on consecutive cycles while
+``rpt_tready`` stays at 1, and only the beats of a report still being
+formatted can leave with gaps.
+
 Timing of reports
 -----------------
 

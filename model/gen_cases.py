@@ -21,12 +21,13 @@ that by sweeping E over the window (check_timing_invariance):
 * the other cases: E from P x 384 (the full pass alone at N = 8) to
   (P + K + 1) x 768 + K x 512 (the schedule of the specification at N = 4,
   overhead budget included, plus one more overhead budget).  small_n, r1,
-  r2, r12, enable_between and cophase do not depend on timing at all and
-  suit every N;
+  r2, r12, enable_between, cophase and small_signal do not depend on
+  timing at all and suit every N;
   cfg_change, lengths and reset assume N = 4 (or a faster engine).
 """
 
 import argparse
+import functools
 import math
 import os
 import random
@@ -696,6 +697,89 @@ def case_cophase():
     return Case("cophase", s, lat_window_small, doc, timing_doc=tdoc)
 
 
+# ---------------------------------------------------------------------------
+# Small signals
+# ---------------------------------------------------------------------------
+
+SMALL_SIZE = (2, 8, 2)          # P, K, L
+SMALL_TOP = 64                  # largest sample magnitude in LSB
+SMALL_SEEDS = 100
+LOW_BITS = tuple(half + bit for half in (0, 16, 32, 48) for bit in range(6))
+FORCINGS = (0, 1, "flip")
+
+
+def small_port(rng, top=SMALL_TOP):
+    """I and Q of every sample drawn apart: magnitude 1 to top LSB, random sign."""
+    def value():
+        return rng.choice((-1, 1)) * rng.randint(1, top)
+    return [[(value(), value()) for _ in range(M.ATOM_LEN)] for _ in range(M.NUM_ANT)]
+
+
+def force_bit(words, bit, forcing):
+    """Every word with one data bit forced to 0 or 1, or inverted ("flip")."""
+    mask = 1 << bit
+    if forcing == "flip":
+        return [w ^ mask for w in words]
+    return [(w & ~mask) | (mask if forcing else 0) for w in words]
+
+
+def packet_atoms(words, P, K, L):
+    atoms, _ = M.run_engine(M.words_to_samples(words, P), P, K, L)
+    return [(a.port, a.alpha, a.amp, a.phase) for a in atoms]
+
+
+def low_bit_survivor(words, P, K, L):
+    """First (bit, forcing) of LOW_BITS x FORCINGS, applied to every word of the
+    packet, that leaves the report unchanged; None if every one changes it."""
+    reference = packet_atoms(words, P, K, L)
+    for bit in LOW_BITS:
+        for forcing in FORCINGS:
+            if packet_atoms(force_bit(words, bit, forcing), P, K, L) == reference:
+                return bit, forcing
+    return None
+
+
+@functools.lru_cache(maxsize=None)
+def find_small_packets(count=2):
+    """The first ``count`` seeds whose packet of small samples has no low-bit
+    survivor.  Returns ((seed, words), ...)."""
+    P, K, L = SMALL_SIZE
+    found = []
+    for n in range(SMALL_SEEDS):
+        seed = 909000 + n
+        rng = random.Random(seed)
+        words = tuple(M.samples_to_words([small_port(rng) for _ in range(P)]))
+        if low_bit_survivor(list(words), P, K, L) is None:
+            found.append((seed, words))
+            if len(found) == count:
+                return tuple(found)
+    raise RuntimeError("no small-signal packets found")
+
+
+def case_small_signal():
+    P, K, L = SMALL_SIZE
+    packets = find_small_packets()
+    s = Stream(1, 3)
+    s.idle(2)
+    s.cfg(M.make_config(1, 3, P=P, K=K, L=L))
+    for _, words in packets:
+        s.packet(list(words))
+    tail = 2 * ((P + K + 1) * 1536 + K * 512)
+    s.idle(tail)
+    doc = ("Small samples: instance 1, group 3, P = %d, K = %d, L = %d, two packets back to "
+           "back (sets 0 and 1).  I and Q of every sample are drawn apart, magnitude 1 to %d "
+           "LSB with a random sign (seeds %s, the first two of a seeded search that pass).  "
+           "Each packet is chosen so that forcing any one of data bits 0 to 5 of either I or "
+           "Q of either sample (word bits 0-5, 16-21, 32-37, 48-53) to 0, to 1, or "
+           "inverting it, in every word of the packet, changes its report.  The reports "
+           "therefore see a stuck or inverted low bit on the write path into the banks."
+           % (P, K, L, SMALL_TOP, " and ".join(str(seed) for seed, _ in packets)))
+    tdoc = ("Two packets back to back take the two sets, then %d idle lines (twice "
+            "(P + K + 1) x 1,536 + K x 512, since the second report waits for the first, "
+            "at N = 2 plus one overhead budget): no timing dependence, suits every N." % tail)
+    return Case("small_signal", s, lat_window_small, doc, timing_doc=tdoc)
+
+
 def all_cases(lat_min, lat_max):
     return [
         ("workload", lambda: case_workload(lat_min, lat_max)),
@@ -709,6 +793,7 @@ def all_cases(lat_min, lat_max):
         ("reset", case_reset),
         ("enable_between", case_enable_between),
         ("cophase", case_cophase),
+        ("small_signal", case_small_signal),
     ]
 
 

@@ -2,8 +2,8 @@
 
 Unit checks of every step on hand-computed values, a randomized check of the
 coefficients against a floating-point least-squares fit, the directed cases
-R1, R2, R12, the co-phasing cases and the all-zero packet, the ingest rules,
-and a check that the generated case files are current.
+R1, R2, R12, the co-phasing cases, the all-zero packet and the small-signal
+case, the ingest rules, and a check that the generated case files are current.
 """
 
 import math
@@ -497,6 +497,34 @@ def test_cophase_case():
         assert zm[0] ** 2 + zm[1] ** 2 <= zs ** 2
 
 
+SMALL_BITS = [half + bit for half in (0, 16, 32, 48) for bit in range(6)]
+
+
+def test_small_signal_low_bits_reach_the_report():
+    """Forcing one of data bits 0 to 5 of I or Q of either sample to 0 or to 1,
+    or inverting it, in every word of a packet changes that packet's report,
+    for both packets of the small_signal case (one in each set)."""
+    res, _, beats = case_reports(G.case_small_signal())
+    assert len(res.packets) == 2
+    first = 0
+    for n, pkt in enumerate(res.packets):
+        samples = M.words_to_samples(pkt.words, pkt.cfg.P)
+        values = [v for port in samples for antenna in port for x in antenna for v in x]
+        assert 0 < min(abs(v) for v in values) and max(abs(v) for v in values) <= 64
+        assert min(values) < 0 < max(values)
+        reference = M.report_beats(pkt, n)
+        assert reference == beats[first:first + len(reference)]
+        for bit in SMALL_BITS:
+            mask = 1 << bit
+            assert any(w & mask for w in pkt.words) and not all(w & mask for w in pkt.words)
+            for forced in ([w & ~mask for w in pkt.words], [w | mask for w in pkt.words],
+                           [w ^ mask for w in pkt.words]):
+                changed = M.Packet(pkt.cfg, forced, pkt.discards, pkt.drops)
+                assert M.report_beats(changed, n) != reference, \
+                    "packet %d: bit %d forced leaves the report unchanged" % (n + 1, bit)
+        first += len(reference)
+
+
 def test_full_scale_inputs_do_not_break():
     rng = random.Random(3)
     ports = [G.full_range_noise_port(rng), G.full_scale_tone_port(6, 1)]
@@ -628,7 +656,8 @@ def read_hex(path):
 
 
 @pytest.mark.parametrize("name", ["r1", "r2", "r12", "small_n", "enable_between",
-                                  "cfg_change", "lengths", "reset", "cophase"])
+                                  "cfg_change", "lengths", "reset", "cophase",
+                                  "small_signal"])
 def test_generated_files_are_current(name, tmp_path):
     """tests/cases/<name> equals what the generator makes now."""
     if not os.path.isdir(os.path.join(CASES_DIR, name)):
@@ -641,7 +670,8 @@ def test_generated_files_are_current(name, tmp_path):
 
 
 @pytest.mark.parametrize("name", ["workload", "stall", "cfg_change", "lengths", "r1", "r2",
-                                  "r12", "small_n", "reset", "enable_between", "cophase"])
+                                  "r12", "small_n", "reset", "enable_between", "cophase",
+                                  "small_signal"])
 def test_generated_files_consistent(name):
     """words.hex replayed through the model gives reports.hex; meta agrees."""
     d = os.path.join(CASES_DIR, name)

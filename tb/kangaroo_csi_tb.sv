@@ -192,6 +192,7 @@ module kangaroo_csi_tb;
   word_t       chain_delay_2 = '0;
   logic        held_valid = 1'b0;
   logic [32:0] held_beat = '0;
+  int          drain_left = 0;            // stored beats still to leave back to back
 
   function automatic void expect_beat(beat_t value);
     expect_value.push_back(value);
@@ -282,11 +283,23 @@ module kangaroo_csi_tb;
         beats_accepted++;
         check_beat(rpt_tdata, rpt_tlast, cycle);
       end
+
+      // Beats that were already in the FIFO when rpt_tready rose may not
+      // leave a gap, although AXI4-Stream would allow one.
+      if (drain_left > 0 && rpt_tready === 1'b1) begin
+        if (rpt_tvalid !== 1'b1) begin
+          fail($sformatf("rpt_tvalid low with %0d stored beats still to leave", drain_left));
+          drain_left = 0;
+        end else begin
+          drain_left--;
+        end
+      end
     end
 
     // A cut report and the reports queued behind it are lost.
     if (reset_fall >= 0 && cycle == reset_fall + RESET_ENTRY) begin
       frame_in_report = 1'b0;
+      drain_left = 0;
       expect_value.delete();
       reports_done = 0;
       report_end_cycles.delete();
@@ -600,6 +613,28 @@ module kangaroo_csi_tb;
     end
   endtask
 
+  // Beats of the first reports still expected.
+  function automatic int leading_report_beats(int reports);
+    int seen = 0;
+    foreach (expect_value[i]) begin
+      if (expect_value[i][32])
+        seen++;
+      if (seen == reports)
+        return i + 1;
+    end
+    return expect_value.size();
+  endfunction
+
+  // Raises rpt_tready from the next cycle on. The given number of beats are
+  // complete in the FIFO and must leave on consecutive cycles.
+  task automatic release_stored(int beats, string what);
+    if (rpt_tvalid !== 1'b1)
+      fail($sformatf("%s: no report waiting before the release", what));
+    $display("%s: %0d stored beats must leave back to back", what, beats);
+    drain_left = beats;
+    tready_mode = 1;
+  endtask
+
   // RUNS
   task automatic run_workload();
     run_case("workload");
@@ -641,8 +676,6 @@ module kangaroo_csi_tb;
       dropped++;
     end
     idle(stall_end - cycle);
-    if (rpt_tvalid !== 1'b1)
-      fail("no report waiting at the end of the stall");
     $display("stall: %0d packets dropped while rpt_tready was low", dropped);
 
     for (int i = report_start; i < case_beats.size(); i++) begin
@@ -653,7 +686,7 @@ module kangaroo_csi_tb;
       end
       expect_beat(want);
     end
-    tready_mode = 1;
+    release_stored(leading_report_beats(2), "stall");
     wait_report_count(3, "reports after the release");
     idle(RELEASE_MARGIN);
     play(last_first, last_end);
@@ -813,11 +846,24 @@ module kangaroo_csi_tb;
     idle(64);
   endtask
 
+  // The case's idle tail lets every report reach the FIFO at any N, and it
+  // has at most two, so all its reports are stored when rpt_tready rises.
+  task automatic run_case_stored(string name);
+    begin_case(name);
+    expect_case_reports(0, case_beats.size());
+    tready_mode = 0;
+    play(0, case_words.size());
+    release_stored(case_beats.size(), name);
+    wait_reports(name);
+    idle(64);
+  endtask
+
   task automatic run_directed();
     run_case("r1");
     run_case("r2");
     run_case("r12");
-    run_case("cophase");
+    run_case_stored("cophase");
+    run_case_stored("small_signal");
   endtask
 
   // MAIN
@@ -836,7 +882,7 @@ module kangaroo_csi_tb;
       "reset_traffic":  begin max_cycles = 80000;  run_reset_traffic(); end
       "reset_beats":    begin max_cycles = 120000; run_reset_beats(); end
       "reset_random":   begin max_cycles = 200000; run_reset_random(); end
-      "directed":       begin max_cycles = 80000;  run_directed(); end
+      "directed":       begin max_cycles = 120000; run_directed(); end
       "enable_between": begin max_cycles = 40000;  run_case("enable_between"); end
       "small":          begin max_cycles = 40000;  run_case("small_n"); end
       default:          fail({"unknown test ", test});
