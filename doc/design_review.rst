@@ -1,0 +1,152 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by
+readings that worked concrete cases through it. A second reading of the plan
+added the cases S1 and S2. Every case below held for the plan as it then
+stood, and each was fixed in the specification before the RTL was written,
+except where the table says otherwise. A test or run is named only if it
+exists in this repository and passes; the others are listed as open.
+
+Model tests are in ``model/test_model.py`` and run with pytest. Bench runs
+are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A path half-way between delay bins 3 and 4 (K = 2, L = 1) reported
+       codes 0 and 2, because the coefficients of the orthonormal basis were
+       reported under raw atom labels.
+     - high
+     - csi_mgs keeps the R factor (same-port projections and 1/R_kk) and the
+       report solves R b = c by back-substitution before co-phasing.
+     - model ``test_case_a_r1_half_bin`` and
+       ``test_coefficients_match_least_squares``; bench run ``directed``
+       (case r1, codes 0 and 0)
+   * - R2
+     - Atom B with antenna coefficients (0.35, 0.35, -0.35, -0.35) against a
+       strongest atom of (0.5, 0.5, 0.5, 0.5) was reported with per-antenna
+       phases and a high amplitude, although it sums to zero co-phased.
+     - high
+     - One co-phased coefficient per atom: amplitude in 3-dB steps and a
+       16-PSK phase; the beat layout is in the specification.
+     - model ``test_case_b_r2_from_measurements``; bench run ``directed``
+       (case r2, B at code 7)
+   * - R3
+     - A register behind a closed clock gate never saw the synchronous
+       reset, so ``rpt_tvalid`` could stay high after reset from a random
+       start state.
+     - high
+     - Every clock gate's enable is ORed with the unit's reset; the minimum
+       reset length counts the gate latch.
+     - bench run ``reset_random``; own check ``tools/reset_xprop.sh`` on the
+       RTL and on a synthesized netlist. Open: the netlist run on the final
+       layout, and sign-off gatesim from random starts.
+   * - R4
+     - With ``rpt_tready`` low, a later report overwrote the coefficients of
+       a report that was waiting in the formatter.
+     - medium
+     - A report is written into the FIFO (two reports deep) before its set and
+       atom memory are released; with no room the engine holds its set and
+       new packets are dropped and counted.
+     - bench run ``stall`` (100,000 cycles of backpressure, every report
+       exact, the drop count in the next header, stored beats leave back to
+       back)
+   * - R5
+     - A reset of the instance alone in mid-report left the stream packet
+       open, so the packer took the next header as an atom.
+     - medium
+     - Bit 31 marks the header, and the integration notes state that the
+       stream shares ``rst_n`` with the packer's input.
+     - bench run ``reset_beats`` (a reset at every beat position with
+       ``rpt_tready`` high and low)
+   * - R6
+     - The plan's latency at N = 4 was 23,328 cycles against the formula's
+       22,528, and the bench measured the report interval instead.
+     - medium
+     - The eighth recompute and the last residual rewrite are dropped, the
+       turnarounds overlap the passes, and the bench prints both figures.
+     - bench run ``workload`` (latency 18,340 cycles, asserted against
+       22,528; interval 18,483 against the goal of 24,000); regression at
+       N = 8 (latency 9,952 against 13,312). Open: the latency at N = 2,
+       whose workload case is spaced for N = 4.
+   * - R7
+     - Double width on M6 and M7 is not a legal width, M7 is vertical, and
+       the hand estimate of insertion reached 355 ps against 350.
+     - medium
+     - Trunk on M6 at 0.16 um or minimum width with double spacing, M7 for
+       vertical runs only, a buffer at every branch node, about 300 ps of
+       budget at SS.
+     - open: the clock tree is not built yet
+   * - R8
+     - The memories' Liberty energy and the configured 3 mW and 2 mW per
+       macro counted SRAM power twice.
+     - medium
+     - Power and IR read copies of the memory Liberty without internal or
+       leakage power (``scripts/strip_macro_power.py``), and the sign-off
+       configuration adds the figure per instance.
+     - open: needs the sign-off power run on a routed layout
+   * - R9
+     - With ``scan_en`` held at 1 the timer passes no clock edge through the
+       clock gates, so shift-mode hold into gated registers was never
+       repaired.
+     - medium
+     - The flow's constraints leave ``scan_en`` free; sign-off's modes hold
+       it by case analysis.
+     - constraints ``kangaroo_csi_flow.sdc``. Open: shift-mode hold at FF on
+       a routed layout
+   * - R10
+     - A 6-cycle read-modify-write put writes on the cycles of reads of the
+       single-port bank.
+     - low
+     - 7 cycles from read to write at the pins, reads on even and writes on
+       odd cycles.
+     - RTL assertions ``no_read_with_write`` and ``write_within_eight`` in
+       csi_residual and the bank-pair assertions, active in every bench run
+   * - R11
+     - The port table called the reset's assertion asynchronous, but it
+       reaches the logic 2 + D cycles after ``rst_n`` falls.
+     - low
+     - Entry and exit at 4 cycles on a running clock; the minimum reset
+       length is 8 cycles.
+     - bench run ``reset_traffic`` (quiet from cycle 5, accepted from the
+       first cycle after the internal reset)
+   * - R12
+     - A 34-bit running maximum could not apply the tie rule when lanes
+       deliver atoms out of order (atom 8 before atom 1 at N = 8).
+     - low
+     - The loop compares 40 bits, the power above the inverted atom index.
+     - model ``test_case_d_r12_ties``; bench run ``directed`` (case r12) at
+       N = 4 and in the regression at N = 2 and 8
+   * - S1
+     - With b over four antennas of s = (1000, 10, 10, 10) and
+       m = (480, 480, 480, 480), s is the strongest, but rotating by the unit
+       phases of s gives sums of 1030 and 1920, so m lies 5.4 dB above the
+       reference and its code wraps. A zero antenna of s has no phase.
+     - high
+     - Each antenna is weighted by conj(b_s) itself; by Cauchy-Schwarz no
+       atom exceeds the strongest, a zero antenna contributes nothing, and a
+       rounding excess reads code 0.
+     - model ``test_case_c_conj_weighting``,
+       ``test_case_c_zero_antenna_contributes_nothing`` and
+       ``test_cophase_case``; bench run ``directed`` (case cophase, where
+       the unit-phase rule would give 1.321 times the strongest)
+   * - S2
+     - A configuration word that moves an idle instance to a group in
+       mid-packet lets it take the tail of that packet as a whole one (512
+       words of a 16-port packet pass the length check of P = 8).
+     - medium
+     - A configuration word that enables an instance or changes its group
+       must be sent between packets of both groups; it then applies at once
+       and the group's next word starts a packet (specification and
+       integration rule). The instance cannot detect a violation.
+     - model ``test_ingest_config_mid_packet_and_between``; bench runs
+       ``enable_between`` and ``cfg_change``
