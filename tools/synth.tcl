@@ -22,7 +22,12 @@ set_design_rules -same_polarity
 read_rtl -top $env(SYNTH_TOP) {*}$env(SYNTH_RTL_FILES)
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
-synthesize -effort $env(SYNTH_EFFORT)
+# The inner stages guide eqcheck and leave the netlist as it is. Old ones go
+# first, so that no stage of an earlier run is left among them.
+file delete -force $env(SYNTH_OUT)/stages
+# Synthesis builds for a shorter period than the 1,000 ps clock, which leaves
+# room for the scan flops swapped in after the floorplan and for placed wires.
+synthesize -effort $env(SYNTH_EFFORT) -period $env(SYNTH_PERIOD) -stages $env(SYNTH_OUT)/stages
 
 # RESULTS
 set out $env(SYNTH_OUT)

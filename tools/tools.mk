@@ -48,11 +48,13 @@ $(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/kangaroo_csi_flow.sdc const
 	SYNTH_SDC=constraints/kangaroo_csi_flow.sdc \
 	SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_PERIOD=$(SYNTH_PERIOD) \
 	SYNTH_OUT=$(SYNTH_DIR) \
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|OUT-01|ERROR" $(SYNTH_DIR)/synth.log || true
 
 SYNTH_EFFORT ?= medium
+SYNTH_PERIOD ?= 780
 
 $(FLOW_WORK)/floorplan.done: $(NETLIST) constraints/kangaroo_csi_flow.sdc constraints/kangaroo_csi_func.sdc \
 		flow/config.mk flow/post_floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
@@ -89,3 +91,6 @@ $(FLOW_WORK)/check_place.log: $(FLOW_WORK)/place.done flow/check_place.tcl
 	! grep -E "STA-0366|STA-0471|STA-0367|STA-0368|not found" $@.tmp
 	grep -E "worst slack|tns" $@.tmp
 	mv $@.tmp $@
+
+include tools/eqcheck.mk
+include tools/backend.mk

@@ -1,0 +1,51 @@
+# EQUIVALENCE
+# eqcheck proves the netlist of the placed design, written by laypnr, equal to
+# the RTL. The memories are black boxes compared at their pins. The check
+# holds scan_en and test_mode at 0, and leaves scan_out out of both designs,
+# because the RTL ties it low and the stitched chains drive it.
+
+EQCHECK      ?= eqcheck
+EQ_THREADS   ?= 4
+EQ_BUDGET_S  ?= 900
+EQ_DIR       ?= build/eqcheck
+EQ_REFERENCE  = $(EQ_DIR)/reference.v
+EQ_PLACED     = $(EQ_DIR)/placed.v
+EQ_CANDIDATE ?= $(EQ_PLACED)
+EQ_RUN       ?= $(EQ_DIR)/run
+EQ_STAGES     = $(SYNTH_DIR)/stages
+
+EQ_CLOCKS          = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+EQ_CONSTANTS       = scan_en=0 test_mode=0
+EQ_REMOVED_OUTPUTS = scan_out
+EQ_LIBS            = $(call orfs_value,LIB_FILES)
+
+$(EQ_REFERENCE): $(RTL_FILES) design.json tools/eqcheck.mk flow/config.mk
+	mkdir -p $(@D)
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) \
+		$(addprefix --remove-port ,$(EQ_REMOVED_OUTPUTS)) --threads $(EQ_THREADS) \
+		--findings $@.findings -o $@ $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
+		|| (tail -20 $(EQ_DIR)/reference.log; exit 1)
+
+$(EQ_PLACED): $(FLOW_WORK)/place.done tools/write_netlist.tcl
+	mkdir -p $(@D)
+	PLACED_DB=$(FLOW_RESULTS)/3_place.odb PLACED_NETLIST=$@ \
+		$(LAYPNR) -threads 1 -exit tools/write_netlist.tcl > $(EQ_DIR)/placed.log 2>&1 \
+		|| (tail -20 $(EQ_DIR)/placed.log; exit 1)
+
+.PHONY: eqcheck eqcheck-netlist eqcheck-test clean-eqcheck
+
+eqcheck-netlist: $(EQ_REFERENCE) $(EQ_PLACED)
+
+eqcheck: $(EQ_REFERENCE) $(EQ_CANDIDATE) $(NETLIST)
+	EQCHECK=$(EQCHECK) EQ_TOP=$(DESIGN) EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) \
+	EQ_CLOCKS="$(EQ_CLOCKS)" EQ_CONSTANTS="$(EQ_CONSTANTS)" \
+	EQ_REMOVED_OUTPUTS="$(EQ_REMOVED_OUTPUTS)" EQ_LIBS="$(EQ_LIBS)" \
+		tools/eqcheck_run.sh $(EQ_RUN) $(EQ_REFERENCE) $(EQ_CANDIDATE) $(EQ_STAGES)
+
+eqcheck-test: eqcheck-netlist
+	tests/eqcheck/run.sh
+
+clean: clean-eqcheck
+
+clean-eqcheck:
+	rm -rf $(EQ_DIR)
