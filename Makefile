@@ -22,9 +22,16 @@ check-floorplan: $(FLOW_WORK)/place.done
 		--floorplan $(FLOW_DEFS)/2_4_floorplan_pdn.def --placed $(FLOW_DEFS)/3_5_place_dp.def
 	FLOW_WORK=$(FLOW_WORK) FLOW_DEFS=$(FLOW_DEFS) tests/check_floorplan/run.sh
 
+# CONTINUOUS INTEGRATION
+# The reference model, the bench with its mutants, the lane-count
+# regression, the flow through placement with its checks, the equivalence
+# proof of the placed netlist, and the sign-off constraints on the placed DEF.
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	python3 -m pytest -q model
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	scripts/regress_lanes.sh
 	$(MAKE) check-place check-floorplan
+	$(MAKE) eqcheck
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DEFS)/3_5_place_dp.def
 
 clean:
