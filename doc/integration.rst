@@ -11,7 +11,7 @@ port behaviour itself is in the interface document.
 Placement and abutment
 ======================
 
-* The macro is a 4:1 rectangle (410.4 x 103.68 um in the current layout),
+* The macro is a 4:1 rectangle (410.4 x 105.84 um in the current layout),
   placed R0 so that the chain flows west to east, the report pins face the
   packer in the north and the clock pin faces the channel estimator in the
   south. Instances are abutted on their short edges with no gap.
