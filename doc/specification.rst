@@ -648,6 +648,74 @@ Phase. The index is the ``p`` in 0 to 15 with the largest
 ``zm.re C[p] - zm.im S[p]``, ties to the lower p. The strongest atom reads
 amplitude 0 and phase 0.
 
+Floorplan
+=========
+
+The outline is derived from the synthesized netlist at N = 4, with the
+synthesis period of 780 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - standard cells after synthesis
+     - 14,674 um2
+   * - growth of the scan swap (19,744 flops at 0.0729 um2)
+     - 1,439 um2
+   * - memories (8 x 16.72 x 42.0 um, 2 x 16.72 x 21.6 um)
+     - 6,340 um2
+   * - cells and memories at the floorplan, port buffers and ties included
+     - 22,603 um2
+   * - core at 53% starting utilization
+     - 42,547 um2 (408.24 x 104.22 um), 53.13%
+   * - die
+     - 410.4 x 105.84 um, 38 pitches of the 10.8 um M9 mesh, aspect 3.9
+
+The core top lies on a row whose index is 4 modulo 8, so that a memory flush
+with it has its M4 pins on the M4 tracks.
+
+Macro row. The ten memories sit flush with the north core edge. Each
+antenna's set 0 and set 1 banks face each other across a 12.0 um channel,
+the west one rotated 180 degrees and the east one mirrored, so that both pin
+edges face the channel and the clock, address and control pins are at the
+bottom. Each channel carries the 278 signal pins of two banks on M4 and has
+room for the hold buffers that the memory inputs need. Antennas 0 and 1 sit
+west of the centre (banks at x = 29.9, 58.6, 104.2 and 132.9 um), antennas 2
+and 3 east of it (260.8, 289.5, 335.1 and 363.9 um). The intermediate and
+atom memories flank a 20 um gap at the north centre (x = 178.5 and 215.2 um),
+where the report pins leave. The memories take 42.0 um of the 104.22 um core
+height; logic fills the rest and the gaps between the pairs.
+
+Pins. The chain inputs are on the west edge and the chain outputs on the east
+edge, on M4 and M6 in the southern half, each output on the layer and at the
+offset of its input. The chain registers sit in 4.32 um columns against those
+edges. The report pins are at the north centre, and ``clk``, ``rst_n``,
+``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and ``instance_id`` at
+the south centre.
+
+Chain timing. The west bank drives the east bank across about 400 um in one
+cycle. By our estimate of buffered M6 wiring at SS (about 60 ps per 100 um)
+the wire takes about 250 ps, well inside the 1,000 ps cycle; the first placed
+design showed more than 290 ps of slack on every chain path (run r01). The input and output budgets of
+350 ps each leave 650 ps for the neighbour's register-to-pin and pin-to-
+register paths across an abutment.
+
+Power grid. M1 and M2 carry the rails, M5 straps (0.12 um at a 5.4 um pitch)
+stitch the rails and cross the memories' M4 supply pins, and the M8 and M9
+mesh carries 1.6 um straps at a 10.8 um pitch, VDD and VSS alternating every
+half pitch. The mesh starts a quarter pitch in from the west edge and the die
+is a whole number of pitches wide, so the pattern continues across an
+abutment. The strap widths are a first choice that the first IR run must
+confirm against the 3% limit.
+
+Clock. ``clk`` enters at the south centre and reaches about 19,800 register
+and ten memory clock pins. The insertion budget at SS is about 300 ps: root
+buffer 40 ps, three branch levels 105 ps, tap 35 ps, two leaf levels 80 ps
+and a clock gate 40 ps, against the limit of 350 ps. The chain register
+columns at the two ends get leaves balanced to the mean arrival, and the
+memory clock pins join the register leaves.
+
 Schedule and throughput
 =======================
 
