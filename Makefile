@@ -5,7 +5,7 @@ RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place picture check-place check-floorplan ci clean
+.PHONY: synth floorplan place picture check-place check-floorplan macro-views ci clean
 
 synth: $(NETLIST)
 
@@ -22,11 +22,22 @@ check-floorplan: $(FLOW_WORK)/place.done
 		--floorplan $(FLOW_DEFS)/2_4_floorplan_pdn.def --placed $(FLOW_DEFS)/3_5_place_dp.def
 	FLOW_WORK=$(FLOW_WORK) FLOW_DEFS=$(FLOW_DEFS) tests/check_floorplan/run.sh
 
+# MEMORY VIEWS FOR SIGN-OFF
+# Power and IR count each memory at a fixed figure per instance, so sign-off
+# reads copies of the memory Liberty files without their energy tables.
+MACRO_VIEWS = build/views/fakeram_256x64.lib build/views/fakeram7_128x64.lib
+
+build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/strip_macro_power.py
+	mkdir -p build/views
+	python3 scripts/strip_macro_power.py $< $@
+
+macro-views: $(MACRO_VIEWS)
+
 # CONTINUOUS INTEGRATION
 # The reference model, the bench with its mutants, the lane-count
 # regression, the flow through placement with its checks, the equivalence
 # proof of the placed netlist, and the sign-off constraints on the placed DEF.
-ci:
+ci: $(MACRO_VIEWS)
 	python3 -m pytest -q model
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci_function
 	scripts/regress_lanes.sh
