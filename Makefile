@@ -41,6 +41,7 @@ ci: $(MACRO_VIEWS)
 	python3 -m pytest -q model
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci_function
 	scripts/regress_lanes.sh
+	tools/bench_sim.sh 1
 	$(MAKE) check-place check-floorplan
 	$(MAKE) eqcheck
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DEFS)/3_5_place_dp.def
