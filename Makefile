@@ -4,6 +4,7 @@ DESIGN = kangaroo_csi
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 
 include tools/tools.mk
+-include tools/views.mk
 
 .PHONY: synth floorplan place picture check-place check-floorplan macro-views ci clean
 

@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Usage: scripts/abutment/check.sh VIEWS_DIR [CORNER...]
+# VIEWS_DIR holds the hand-off views: kangaroo_csi.v and, for each corner (ss,
+# tt, ff), kangaroo_csi_CORNER.lib and kangaroo_csi_CORNER.spef. Each corner
+# prints one CHECK line. The timer is ABUTMENT_TIMER (default tools/timer.sh),
+# the work folder ABUTMENT_WORK (default build/abutment).
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+views=${1:-}
+shift
+corners=${*:-ss tt ff}
+work=${ABUTMENT_WORK:-build/abutment}
+timer=${ABUTMENT_TIMER:-tools/timer.sh}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+flow_config=${FLOW_CONFIG:-flow/config.mk}
+design=kangaroo_csi
+
+fail() {
+    echo "CHECK abutment FAIL corner=$1 $2"
+    status=1
+}
+
+flow_value() {
+    make -s --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG="$PWD/$flow_config" \
+        WORK_HOME="$work/flow_values" "print-$1" | sed "s/^$1: *//"
+}
+
+status=0
+mkdir -p "$work"
+for corner in $corners; do
+    case $corner in
+        ss) libs_name=WC_NLDM_LIB_FILES ;;
+        tt) libs_name=TC_NLDM_LIB_FILES ;;
+        ff) libs_name=BC_NLDM_LIB_FILES ;;
+        *) fail "$corner" "unknown corner"; continue ;;
+    esac
+    model=$views/${design}_$corner.lib
+    spef=$views/${design}_$corner.spef
+    netlist=$views/$design.v
+    missing=""
+    for file in "$model" "$spef" "$netlist"; do
+        [ -f "$file" ] || missing="$missing $file"
+    done
+    if [ -n "$missing" ]; then
+        fail "$corner" "missing$missing"
+        continue
+    fi
+
+    # LIBRARIES
+    # The flow's own lists for the corner, and the memories' views.
+    cells="$(flow_value $libs_name) $(flow_value ADDITIONAL_LIBS)"
+    if [ "$(echo $cells | wc -w)" -lt 3 ]; then
+        fail "$corner" "no cell libraries from $flow_config"
+        continue
+    fi
+
+    # NETS ACROSS THE BOUNDARY
+    joined=$work/${corner}_joined.spef
+    python3 scripts/abutment/stitch_spef.py --pair scripts/abutment/kangaroo_csi_pair.v "$spef" "$joined" \
+        > "$work/${corner}_joined.log" 2>&1 \
+        || { fail "$corner" "cannot join the boundary nets, see $work/${corner}_joined.log"; continue; }
+
+    # MODEL AND FLAT
+    PAIR_VIEW=model PAIR_LIBS="$model" PAIR_NETLISTS=scripts/abutment/kangaroo_csi_pair.v PAIR_SPEF= \
+        PAIR_SLACKS=$work/${corner}_model.tsv \
+        $timer scripts/abutment/time_pair.tcl > "$work/${corner}_model.log" 2>&1 \
+        || { fail "$corner" "model timing stopped, see $work/${corner}_model.log"; continue; }
+    PAIR_VIEW=flat PAIR_LIBS="$cells" PAIR_NETLISTS="$netlist scripts/abutment/kangaroo_csi_pair.v" PAIR_SPEF=$spef PAIR_JOINED_SPEF=$joined \
+        PAIR_SLACKS=$work/${corner}_flat.tsv \
+        $timer scripts/abutment/time_pair.tcl > "$work/${corner}_flat.log" 2>&1 \
+        || { fail "$corner" "flat timing stopped, see $work/${corner}_flat.log"; continue; }
+
+    python3 scripts/abutment/compare.py --corner "$corner" --report "$work/${corner}_paths.tsv" \
+        "$work/${corner}_model.tsv" "$work/${corner}_flat.tsv" || status=1
+done
+exit $status

@@ -1,0 +1,108 @@
+// Two instances abutted end to end, for the abutment timing check.
+module kangaroo_csi_pair (
+    clk,
+    rst_n,
+    test_mode,
+    scan_en,
+    west_instance_id,
+    east_instance_id,
+    west_scan_in,
+    east_scan_in,
+    west_scan_out,
+    east_scan_out,
+    chain_in_data,
+    chain_in_valid,
+    chain_in_last,
+    chain_in_tag,
+    chain_out_data,
+    chain_out_valid,
+    chain_out_last,
+    chain_out_tag,
+    west_rpt_tdata,
+    west_rpt_tvalid,
+    west_rpt_tlast,
+    west_rpt_tready,
+    east_rpt_tdata,
+    east_rpt_tvalid,
+    east_rpt_tlast,
+    east_rpt_tready
+);
+    input clk;
+    input rst_n;
+    input test_mode;
+    input scan_en;
+    input [1:0] west_instance_id;
+    input [1:0] east_instance_id;
+    input [7:0] west_scan_in;
+    input [7:0] east_scan_in;
+    output [7:0] west_scan_out;
+    output [7:0] east_scan_out;
+    input [63:0] chain_in_data;
+    input chain_in_valid;
+    input chain_in_last;
+    input [3:0] chain_in_tag;
+    output [63:0] chain_out_data;
+    output chain_out_valid;
+    output chain_out_last;
+    output [3:0] chain_out_tag;
+    output [31:0] west_rpt_tdata;
+    output west_rpt_tvalid;
+    output west_rpt_tlast;
+    input west_rpt_tready;
+    output [31:0] east_rpt_tdata;
+    output east_rpt_tvalid;
+    output east_rpt_tlast;
+    input east_rpt_tready;
+
+    // ABUTMENT
+    wire [63:0] link_data;
+    wire link_valid;
+    wire link_last;
+    wire [3:0] link_tag;
+
+    // The position straps and scan inputs stay ports, since a tie would let
+    // the flat netlists drop conditional arcs that the models keep.
+    kangaroo_csi west (
+        .clk(clk),
+        .rst_n(rst_n),
+        .instance_id(west_instance_id),
+        .test_mode(test_mode),
+        .scan_en(scan_en),
+        .scan_in(west_scan_in),
+        .scan_out(west_scan_out),
+        .chain_in_data(chain_in_data),
+        .chain_in_valid(chain_in_valid),
+        .chain_in_last(chain_in_last),
+        .chain_in_tag(chain_in_tag),
+        .chain_out_data(link_data),
+        .chain_out_valid(link_valid),
+        .chain_out_last(link_last),
+        .chain_out_tag(link_tag),
+        .rpt_tdata(west_rpt_tdata),
+        .rpt_tvalid(west_rpt_tvalid),
+        .rpt_tlast(west_rpt_tlast),
+        .rpt_tready(west_rpt_tready)
+    );
+
+    kangaroo_csi east (
+        .clk(clk),
+        .rst_n(rst_n),
+        .instance_id(east_instance_id),
+        .test_mode(test_mode),
+        .scan_en(scan_en),
+        .scan_in(east_scan_in),
+        .scan_out(east_scan_out),
+        .chain_in_data(link_data),
+        .chain_in_valid(link_valid),
+        .chain_in_last(link_last),
+        .chain_in_tag(link_tag),
+        .chain_out_data(chain_out_data),
+        .chain_out_valid(chain_out_valid),
+        .chain_out_last(chain_out_last),
+        .chain_out_tag(chain_out_tag),
+        .rpt_tdata(east_rpt_tdata),
+        .rpt_tvalid(east_rpt_tvalid),
+        .rpt_tlast(east_rpt_tlast),
+        .rpt_tready(east_rpt_tready)
+    );
+endmodule
