@@ -84,7 +84,13 @@ Hand-off views
 ==============
 
 ``make views`` writes the LEF abstract, Liberty models at SS, TT and FF, the
-final netlist, the SPEF per corner and the SDC from the final layout, and
-``make gds`` the merged GDS. The Liberty models are written one corner per
+final netlist, the SPEF per corner, the SDC and the GDS from the final layout
+into ``build/views/handoff/``. The Liberty models are written one corner per
 session from constraints without the driving cells, so their arcs do not
 include the port driver.
+
+The models carry the macro's 5% on-chip variation inside their arcs (setup,
+hold and clock-to-output alike). A top must therefore not derate the
+macro's own arcs again; its derates apply to its own cells and wires. With
+this, ``make abutment`` times the chain paths of two abutted instances from
+the models within 1 ps of flat timing at every corner.
