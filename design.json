@@ -6,6 +6,7 @@
     "rtl/csi_pipe.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_128x64.sv",
+    "rtl/reset_mux.sv",
     "rtl/csi_reset.sv",
     "rtl/csi_chain.sv",
     "rtl/csi_ingest.sv",

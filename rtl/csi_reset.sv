@@ -21,7 +21,12 @@ module csi_reset #(
   // controllable while the synchronizer flops are part of a chain.
   logic rst_n_tree;
 
-  assign rst_n_tree = test_mode ? rst_n : rst_n_sync;
+  reset_mux u_bypass (
+    .test_mode  (test_mode),
+    .rst_n      (rst_n),
+    .rst_n_sync (rst_n_sync),
+    .rst_n_tree (rst_n_tree)
+  );
 
   // DISTRIBUTION TREE
   logic              rst_root;

@@ -1,10 +1,13 @@
 include = "signoff/kangaroo_csi.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow/eco"
+
 [files]
 synth = "build/synth/kangaroo_csi.v"
-def = "build/flow/results/asap7/kangaroo_csi/base/6_final.def"
-gds = "build/flow/results/asap7/kangaroo_csi/base/6_final.gds"
+def = "$layout/kangaroo_csi.def"
+gds = "$layout/kangaroo_csi.gds"
 
 [[mode]]
 name = "func"
@@ -34,12 +37,6 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous to clk and enters through the two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer so that the tester controls reset directly"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
