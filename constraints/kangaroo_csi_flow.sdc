@@ -1,3 +1,6 @@
+# The flow repairs hold on rst_n for the shift mode, where the tester drives
+# it as a synchronous input.
+set ::flow_times_reset_hold 1
 source constraints/kangaroo_csi_func.sdc
 
 # The flow leaves scan_en free so that the scan hops into gated registers are

@@ -56,4 +56,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # only its wire to the first stage is bounded and it has no hold check.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# The flow keeps the hold check, because in shift mode rst_n is timed as a
+# synchronous input and its paths need the hold repair.
+if {![info exists ::flow_times_reset_hold]} {
+    set_false_path -hold -from [get_ports rst_n]
+}

@@ -19,14 +19,19 @@ module csi_reset #(
 
   // Scan shift takes reset straight from the pin, so that the tree is
   // controllable while the synchronizer flops are part of a chain.
+  logic pin_term;
+  logic sync_term;
   logic rst_n_tree;
 
   reset_mux u_bypass (
     .test_mode  (test_mode),
     .rst_n      (rst_n),
     .rst_n_sync (rst_n_sync),
-    .rst_n_tree (rst_n_tree)
+    .pin_term   (pin_term),
+    .sync_term  (sync_term)
   );
+
+  assign rst_n_tree = pin_term | sync_term;
 
   // DISTRIBUTION TREE
   logic              rst_root;

@@ -1,27 +1,17 @@
-// Test-mode bypass of the reset synchronizer, built from kit cells.
+// Test-mode select terms of the reset synchronizer's bypass.
 module reset_mux (
   input  logic test_mode,
   input  logic rst_n,
   input  logic rst_n_sync,
-  output logic rst_n_tree
+  output logic pin_term,
+  output logic sync_term
 );
 
-  // Kit cells keep the select visible in the netlist, so that with test_mode
-  // held at 0 the pin's path is cut at one gate and only the synchronizer
-  // feeds the tree.
-  logic functional;
-
-  INVx1_ASAP7_75t_R u_select (
-    .A (test_mode),
-    .Y (functional)
-  );
-
-  AO22x1_ASAP7_75t_R u_mux (
-    .A1 (test_mode),
-    .A2 (rst_n),
-    .B1 (functional),
-    .B2 (rst_n_sync),
-    .Y  (rst_n_tree)
-  );
+  // The two terms leave this module apart and are ORed outside it, which it
+  // keeps apart in synthesis. A conditional in one place lets synthesis add
+  // the term rst_n & rst_n_sync for its unknown-select rule, and that term
+  // keeps the pin on a path to the tree with test_mode held at 0.
+  assign pin_term = test_mode & rst_n;
+  assign sync_term = !test_mode & rst_n_sync;
 
 endmodule

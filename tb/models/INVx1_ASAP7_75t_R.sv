@@ -1,9 +1,0 @@
-// Behavioural model of the kit's inverter, for our own benches.
-module INVx1_ASAP7_75t_R (
-  input  logic A,
-  output logic Y
-);
-
-  assign Y = !A;
-
-endmodule
