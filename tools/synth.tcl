@@ -20,6 +20,11 @@ set_design_rules -same_polarity
 
 # DESIGN
 read_rtl -top $env(SYNTH_TOP) {*}$env(SYNTH_RTL_FILES)
+
+# The reset synchronizer's bypass stays a module of its own, so that no gate
+# outside it mixes the pin with the synchronizer's output and the select
+# still cuts the pin's path when test_mode is held at 0.
+set_keep_hierarchy reset_mux
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 # The inner stages guide eqcheck and leave the netlist as it is. Old ones go
