@@ -93,4 +93,4 @@ $(FLOW_WORK)/check_place.log: $(FLOW_WORK)/place.done flow/check_place.tcl
 	mv $@.tmp $@
 
 include tools/eqcheck.mk
--include tools/backend.mk
+include tools/backend.mk
