@@ -62,3 +62,48 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+# Sixteen taps on a binary trunk from the south-centre pin: a root buffer,
+# three branch levels and the taps (cells in that order). The root and the
+# first two branch levels run 0.16 um wide. The trunk's 31 buffers are SLVT,
+# which takes about 30 ps off every register's insertion.
+export CLOCK_TAPS          = 16
+export CLOCK_TRUNK_CELLS   = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                             BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+export CLOCK_WIDE_LEVELS   = 3
+
+# Each tap drives the heads of its column's groups of flops: a buffer for
+# the free flops, a copy of the clock gate for each gated unit. A group of
+# over 200 flops is split, since larger ones got a third leaf level. The
+# tree builder adds only the leaves below the heads.
+export CLOCK_HEAD_BUFFER    = BUFx4_ASAP7_75t_L
+export CLOCK_HEAD_GATE      = ICGx2_ASAP7_75t_L
+export CLOCK_GROUP_MINIMUM  = 8
+export CLOCK_GROUP_MAXIMUM  = 200
+export CLOCK_LEAF_BUFFERS   = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 24
+export CTS_CLUSTER_DIAMETER = 20
+export PRE_CTS_TCL          = $(FLOW_DIR)/clock_trunk.tcl
+
+# Balance after the tree (times in ps): delay buffers ahead of early heads,
+# stronger heads for late ones, and stronger leaf drivers where a memory's
+# clock pin joins a leaf.
+export CLOCK_MEMORY_LEAF_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_HEAD_BUFFERS       = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_HEAD_GATES         = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER       = BUFx2_ASAP7_75t_L
+export CLOCK_BALANCE_PERCENTILE = 80
+export CLOCK_BALANCE_TOLERANCE  = 8
+export CLOCK_CHAIN_TOLERANCE    = 5
+export CLOCK_BALANCE_ROUNDS     = 8
+
+# The port budgets follow the built tree, so the post-tree hook reads the
+# constraints again before it repairs setup and hold. The hold margin covers
+# the gap between the flow's estimate and extraction at the fast corner.
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC               = $(PROJECT_DIR)/constraints/kangaroo_csi_flow.sdc
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0

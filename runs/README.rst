@@ -4,8 +4,11 @@ Runs
 
 One row per run that decided something. Timing is at SS (0.63 V, 100 C)
 with 5% OCV and 30 ps of setup uncertainty; before the clock tree it uses
-ideal clocks and placement parasitics. Area is the placed standard-cell and
-memory area from the flow's report.
+ideal clocks and placement parasitics. Routed runs are timed on extracted
+parasitics, and their hold figure is at FF. Overflow counts the gcell edges
+over the global router's adjusted capacity, and DRC the router's own
+markers. Area is the placed standard-cell and memory area from the flow's
+report.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +40,26 @@ memory area from the flow's report.
      - not routed
      - 23,199
      - `r02_synthesis_margin.rst`_
+   * - r03
+     - routed, filled
+     - +33.1
+     - 0
+     - +13.5 (FF)
+     - 2 edges
+     - 0
+     - 23,963
+     - `r03_clock_trunk.rst`_
+   * - r04
+     - routed, filled, ECO
+     - +16.7
+     - 0
+     - +13.7 (FF)
+     - 3 edges
+     - 0
+     - 23,821
+     - `r04_routed_final.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
+.. _r03_clock_trunk.rst: r03_clock_trunk.rst
+.. _r04_routed_final.rst: r04_routed_final.rst
