@@ -6,7 +6,7 @@ RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print
 include tools/tools.mk
 -include tools/views.mk
 
-.PHONY: synth floorplan place picture check-place check-floorplan macro-views ci clean
+.PHONY: synth floorplan place picture check-place check-floorplan macro-views ci signoff own-checks clean
 
 synth: $(NETLIST)
 
@@ -46,6 +46,29 @@ ci: $(MACRO_VIEWS)
 	$(MAKE) check-place check-floorplan
 	$(MAKE) eqcheck
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DEFS)/3_5_place_dp.def
+
+# SIGN-OFF
+# Rebuilds every stage to the final layout and the hand-off views, then runs
+# the sign-off command and the project's own checks. Every check runs, and
+# the target fails at the end if any of them failed.
+FINAL = $(FLOW_WORK)/eco/$(DESIGN)
+
+signoff: $(MACRO_VIEWS) eco views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j 4 --out build/signoff/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: eco
+	status=0; \
+	python3 scripts/check_vt_share.py $(FINAL).def || status=1; \
+	for corner in ss tt ff; do scripts/check_clock.sh $$corner $(FINAL).def $(FINAL).spef || status=1; done; \
+	tools/scan_shift.sh $(FINAL).v || status=1; \
+	tools/reset_xprop.sh rtl || status=1; \
+	tools/reset_xprop.sh netlist $(FINAL).v || status=1; \
+	$(MAKE) abutment abutment-test || status=1; \
+	for test in tests/own_checks/*/run.sh; do $$test || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_WORK) $(SYNTH_DIR)

@@ -28,10 +28,12 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
 
 # The default via arrays on V6 and V8 stand closer than the deck allows, so
-# the connections through them get a wider cut pitch.
+# the connections through them get a wider cut pitch. The stack from M5 to
+# M8 keeps at most six rows of cuts, because under a full 1.6 um M8 strap
+# its M6 landing pads are 1.536 um tall and break the M6 maximum width.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MEMORIES
