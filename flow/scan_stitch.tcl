@@ -171,12 +171,31 @@ foreach cut $cuts {
     foreach iterm [$port_net getITerms] {
         $iterm connect $last
     }
-    foreach bterm [$port_net getBTerms] {
+    set direct_ports [$port_net getBTerms]
+    foreach bterm $direct_ports {
         $bterm disconnect
         $bterm connect $last
     }
     odb::dbNet_destroy $port_net
 
+    # A port that the flow left without a buffer, because a tie cell drove it,
+    # gets one beside the last flop. Detailed placement legalizes it.
+    foreach bterm $direct_ports {
+        set name "scan_out_buffer_$chain"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+        set port_net [odb::dbNet_create $block "${name}_out"]
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $last
+        [$buffer findITerm Y] connect $port_net
+        set origin [[[lindex $walk $end] getBBox] xMin]
+        $buffer setLocation $origin [[[lindex $walk $end] getBBox] yMin]
+        $buffer setPlacementStatus PLACED
+    }
+
     utl::info FLW 922 "Scan chain $chain: [expr {$end - $start + 1}] flops."
     incr chain
 }
+
+# Supplies of the scan output buffers
+global_connect
