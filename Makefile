@@ -40,7 +40,7 @@ macro-views: $(MACRO_VIEWS)
 # proof of the placed netlist, and the sign-off constraints on the placed DEF.
 ci: $(MACRO_VIEWS)
 	python3 -m pytest -q model
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 	scripts/regress_lanes.sh
 	tools/bench_sim.sh 1
 	$(MAKE) check-place check-floorplan

@@ -12,6 +12,14 @@ instances are abutted end to end. The clock is 1.0 GHz at SS, 0.63 V, 100 C.
 The reference model in ``model/`` is written from this document and is the
 golden reference: every report of the RTL must equal the model's bit for bit.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 18a1fc0, the last change that a sign-off report
+called for (the reset synchronizer's bypass, run r05). Later RTL changes need
+a reason from a report, a review or a failing test, and CI measures the
+bench's coverage from here on.
+
 Parameters
 ==========
 
@@ -702,12 +710,15 @@ design showed more than 290 ps of slack on every chain path (run r01). The input
 register paths across an abutment.
 
 Power grid. M1 and M2 carry the rails, M5 straps (0.12 um at a 5.4 um pitch)
-stitch the rails and cross the memories' M4 supply pins, and the M8 and M9
-mesh carries 1.6 um straps at a 10.8 um pitch, VDD and VSS alternating every
-half pitch. The mesh starts a quarter pitch in from the west edge and the die
-is a whole number of pitches wide, so the pattern continues across an
-abutment. The strap widths are a first choice that the first IR run must
-confirm against the 3% limit.
+stitch the rails and cross the memories' M4 supply pins, M6 straps (0.288 um
+at 5.4 um) and M7 straps (0.544 um at 10.8 um) carry the current up, and the
+M8 and M9 mesh carries 1.6 um straps at a 10.8 um pitch, VDD and VSS
+alternating every half pitch. Every via joins two neighbouring layers: a
+stack straight from M5 to M8 left minimum pads on M6 and M7 that broke the
+deck's M6 maximum width and V7 enclosure (run r05). The mesh starts a quarter
+pitch in from the west edge and the die is a whole number of pitches wide,
+so the pattern continues across an abutment. The static IR drop is judged by
+the sign-off run against the 3% limit.
 
 Clock. ``clk`` enters at the south centre and reaches about 19,800 register
 and ten memory clock pins. The insertion budget at SS is about 300 ps: root

@@ -24,16 +24,21 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$mesh_pitch / 2 - 0.544}] -pitch $mesh_pitch -offset $m9_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset
 
-# The default via arrays on V6 and V8 stand closer than the deck allows, so
-# the connections through them get a wider cut pitch. The stack from M5 to
-# M8 keeps at most six rows of cuts, because under a full 1.6 um M8 strap
-# its M6 landing pads are 1.536 um tall and break the M6 maximum width.
+# Every via joins two neighbouring layers, so each cut has a strap of its own
+# on both sides and keeps the deck's enclosure. A stack straight from M5 to
+# M8 had minimum pads on M6 and M7, which broke the M6 maximum width and the
+# V7 enclosure. The arrays on V6 and V8 get a wider cut pitch, since their
+# default cuts stand closer than the deck allows.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MEMORIES
