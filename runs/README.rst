@@ -58,8 +58,28 @@ report.
      - 0
      - 23,821
      - `r04_routed_final.rst`_
+   * - r05
+     - whole sign-off run on r04's layout
+     - +28.4
+     - 0
+     - -26.9 (shift, SS)
+     - 3 edges
+     - 0
+     - 23,821
+     - `r05_first_signoff.rst`_
+   * - r06
+     - routed, filled, ECO; whole sign-off run
+     - +13.0
+     - 0
+     - +5.5 (FF)
+     - 1 edge
+     - 0
+     - 23,854
+     - `r06_signoff.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
 .. _r03_clock_trunk.rst: r03_clock_trunk.rst
 .. _r04_routed_final.rst: r04_routed_final.rst
+.. _r05_first_signoff.rst: r05_first_signoff.rst
+.. _r06_signoff.rst: r06_signoff.rst
