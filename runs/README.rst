@@ -68,13 +68,13 @@ report.
      - 23,821
      - `r05_first_signoff.rst`_
    * - r06
-     - routed, filled, ECO; whole sign-off run
-     - +13.0
+     - routed, filled, ECO; whole sign-off run, SIGNOFF PASS
+     - +31.0
      - 0
-     - +5.5 (FF)
-     - 1 edge
+     - +6.2 (FF)
+     - 3 edges
      - 0
-     - 23,854
+     - 23,754
      - `r06_signoff.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst

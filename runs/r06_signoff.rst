@@ -45,3 +45,50 @@ Own checks on the same layout (``make own-checks``)::
 
 Global routing still ends with three gcell edges one track over the router's
 adjusted capacity (free tracks remain, and detailed routing is clean).
+
+Sign-off run (``signoff run signoff/kangaroo_csi.toml -j 4 --record``,
+42 minutes), last lines of its report::
+
+    PASS  slack        36 of 36 items passed, 505 s
+    PASS  power        3 of 3 items passed, 1441 s
+    PASS  ir           2 of 2 items passed, 1739 s
+    PASS  routing      6 of 6 items passed, 1793 s
+    PASS  gatesim      20 of 20 items passed, 1855 s
+    PASS  rtl          7 of 7 items passed, 1991 s
+    PASS  drc          3 of 3 items passed, 2285 s
+    PASS  mutants      2 of 2 items passed, 2496 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kangaroo_csi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r05 (grid of r04)
+     - r06
+   * - worst setup slack, every mode and corner
+     - +28.4 ps
+     - +31.0 ps
+   * - worst hold slack, every mode and corner
+     - -26.9 ps (shift, SS)
+     - +6.2 ps (FF)
+   * - DRC markers beyond a stock block's
+     - 384
+     - 0
+   * - static IR drop, worst rail
+     - 0.75% (fed at every M9 strap)
+     - 0.93% (fed at the assumed bumps)
+   * - power at 1 GHz, workload run, TT
+     - 57.5 mW
+     - 57.8 mW (memories 28.0 mW)
+   * - clock latency, skew at the registers (sign-off, SS)
+     - 259 ps, 43 ps
+     - 278 ps, 34 ps
+   * - mutants caught, all and control
+     - 27 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+
+The new survivor in r06 is the pin's term of the reset bypass with rst_n
+stuck at 0, which only test mode can show; the bench had no run in test
+mode. The latest bench adds one (``test_mode_reset``).
