@@ -717,8 +717,10 @@ alternating every half pitch. Every via joins two neighbouring layers: a
 stack straight from M5 to M8 left minimum pads on M6 and M7 that broke the
 deck's M6 maximum width and V7 enclosure (run r05). The mesh starts a quarter
 pitch in from the west edge and the die is a whole number of pitches wide,
-so the pattern continues across an abutment. The static IR drop is judged by
-the sign-off run against the 3% limit.
+so the pattern continues across an abutment. The static IR drop, with each rail fed
+at assumed bumps (16 um pads 50 um apart, the VSS array 25 um east of the
+VDD array), is 0.93% against the 3% limit (run r06). The macro's own share
+of a hierarchy's drop budget is therefore small.
 
 Clock. ``clk`` enters at the south centre and reaches about 19,800 register
 and ten memory clock pins. The insertion budget at SS is about 300 ps: root
