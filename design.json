@@ -52,7 +52,8 @@
       "+test=reset_random",
       "+test=directed",
       "+test=enable_between",
-      "+test=small"
+      "+test=small",
+      "+test=test_mode_reset"
     ],
     "timescale": "1ns/1ps"
   },

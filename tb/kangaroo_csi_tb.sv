@@ -10,6 +10,7 @@ module kangaroo_csi_tb;
   localparam int RESET_ENTRY   = 4;       // rst_n low to internal reset
   localparam int RESET_EXIT    = 4;       // rst_n high to end of internal reset
   localparam int QUIET_FROM    = 5;       // rpt_tvalid low from this cycle of reset
+  localparam int BYPASS_DELAY  = 2;       // rst_n to internal reset in test_mode
   localparam int RELEASE_MARGIN = 16;
   localparam int STALL_CYCLES  = 100000;
   localparam int MAX_ERRORS    = 20;
@@ -32,6 +33,8 @@ module kangaroo_csi_tb;
 
   // DUT
   logic        rst_n = 1'b1;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
   logic [1:0]  instance_id = 2'd0;
   logic [63:0] chain_in_data = '0;
   logic        chain_in_valid = 1'b0;
@@ -51,8 +54,8 @@ module kangaroo_csi_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .instance_id     (instance_id),
-    .test_mode       (1'b0),
-    .scan_en         (1'b0),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .scan_in         (8'd0),
     .scan_out        (scan_out),
     .chain_in_data   (chain_in_data),
@@ -112,17 +115,20 @@ module kangaroo_csi_tb;
   int reset_rise = -1;
   int first_fall = -1;
   int     reset_left = 0;
+  int     reset_entry = RESET_ENTRY;
+  int     reset_exit = RESET_EXIT;
+  int     quiet_offset = QUIET_FROM;
 
   function automatic bit reset_pending(int at);
-    return reset_fall >= 0 && at >= reset_fall && (reset_rise < reset_fall || at < reset_rise + RESET_EXIT);
+    return reset_fall >= 0 && at >= reset_fall && (reset_rise < reset_fall || at < reset_rise + reset_exit);
   endfunction
 
   function automatic bit internal_reset(int at);
-    return reset_pending(at) && at >= reset_fall + RESET_ENTRY;
+    return reset_pending(at) && at >= reset_fall + reset_entry;
   endfunction
 
   function automatic bit outputs_judged(int at);
-    return first_fall >= 0 && at >= first_fall + QUIET_FROM;
+    return first_fall >= 0 && at >= first_fall + quiet_offset;
   endfunction
 
   // INGEST MODEL
@@ -297,7 +303,7 @@ module kangaroo_csi_tb;
     end
 
     // A cut report and the reports queued behind it are lost.
-    if (reset_fall >= 0 && cycle == reset_fall + RESET_ENTRY) begin
+    if (reset_fall >= 0 && cycle == reset_fall + reset_entry) begin
       frame_in_report = 1'b0;
       drain_left = 0;
       expect_value.delete();
@@ -360,13 +366,13 @@ module kangaroo_csi_tb;
     end
 
     // the model follows the internal reset
-    if (reset_fall >= 0 && now == reset_fall + RESET_ENTRY) begin
+    if (reset_fall >= 0 && now == reset_fall + reset_entry) begin
       model = '0;
       model_good = 0;
       good_end_cycles.delete();
       good_end_idle.delete();
       quiet_hold = 1'b1;
-      quiet_from = reset_fall + QUIET_FROM;
+      quiet_from = reset_fall + quiet_offset;
     end
     if (!internal_reset(now)) begin
       ingest_step(model, word, instance_id, started, ended);
@@ -389,7 +395,7 @@ module kangaroo_csi_tb;
 
   task automatic reset_and_settle(int cycles);
     start_reset(cycles);
-    idle(cycles + RESET_EXIT);
+    idle(cycles + reset_exit);
   endtask
 
   // Waits until every expected beat has arrived. A report may take up to the
@@ -866,6 +872,46 @@ module kangaroo_csi_tb;
     run_case_stored("small_signal");
   endtask
 
+  // TEST MODE
+  // Capture-like operation, with test_mode high and scan_en low from time 0.
+  // The synchronizer is then bypassed and the internal reset follows rst_n by
+  // two cycles instead of four.
+  task automatic run_test_mode_reset();
+    int length;
+    load_case("small_n");
+    instance_id = 2'(case_instance);
+    find_first_packet();
+    length = packet_words(case_config_word[15:0]);
+    tready_mode = 1;
+
+    // configuration words throughout the internal reset, then a packet without one
+    start_reset(RESET_CYCLES);
+    idle(reset_entry);
+    repeat (RESET_CYCLES) tick(case_config_word);
+    for (int i = 0; i < length; i++) begin
+      word_t word = idle_word();
+      word[69] = 1'b1;
+      word[68] = i == length - 1;
+      word[67:64] = {1'b0, case_config_word[3:1]};
+      tick(word);
+    end
+
+    expect_case_reports(0, case_beats.size());
+    play(0, case_words.size());
+    wait_reports("small_n in test mode");
+
+    // reset in mid-report, access in the third cycle after rst_n rises
+    tready_mode = 0;
+    reset_access(2);
+    wait_valid("small_n in test mode");
+    accept_beats(2);
+    reset_and_settle(RESET_CYCLES);
+    tready_mode = 1;
+    reset_access();
+    wait_reports("access two cycles after rst_n rises");
+    idle(64);
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -885,6 +931,14 @@ module kangaroo_csi_tb;
       "directed":       begin max_cycles = 120000; run_directed(); end
       "enable_between": begin max_cycles = 40000;  run_case("enable_between"); end
       "small":          begin max_cycles = 40000;  run_case("small_n"); end
+      "test_mode_reset": begin
+        max_cycles = 60000;
+        test_mode = 1'b1;
+        reset_entry = BYPASS_DELAY;
+        reset_exit = BYPASS_DELAY;
+        quiet_offset = BYPASS_DELAY + 1;
+        run_test_mode_reset();
+      end
       default:          fail({"unknown test ", test});
     endcase
 
