@@ -7,7 +7,7 @@
 EQCHECK      ?= eqcheck
 EQ_THREADS   ?= 4
 EQ_BUDGET_S  ?= 900
-EQ_DIR       ?= build/eqcheck
+EQ_DIR       ?= build/equivalence
 EQ_REFERENCE  = $(EQ_DIR)/reference.v
 EQ_PLACED     = $(EQ_DIR)/placed.v
 EQ_CANDIDATE ?= $(EQ_PLACED)
@@ -32,20 +32,20 @@ $(EQ_PLACED): $(FLOW_WORK)/place.done tools/write_netlist.tcl
 		$(LAYPNR) -threads 1 -exit tools/write_netlist.tcl > $(EQ_DIR)/placed.log 2>&1 \
 		|| (tail -20 $(EQ_DIR)/placed.log; exit 1)
 
-.PHONY: eqcheck eqcheck-netlist eqcheck-test clean-eqcheck
+.PHONY: equivalence equivalence-netlist equivalence-test clean-equivalence
 
-eqcheck-netlist: $(EQ_REFERENCE) $(EQ_PLACED)
+equivalence-netlist: $(EQ_REFERENCE) $(EQ_PLACED)
 
-eqcheck: $(EQ_REFERENCE) $(EQ_CANDIDATE) $(NETLIST)
+equivalence: $(EQ_REFERENCE) $(EQ_CANDIDATE) $(NETLIST)
 	EQCHECK=$(EQCHECK) EQ_TOP=$(DESIGN) EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) \
 	EQ_CLOCKS="$(EQ_CLOCKS)" EQ_CONSTANTS="$(EQ_CONSTANTS)" \
 	EQ_REMOVED_OUTPUTS="$(EQ_REMOVED_OUTPUTS)" EQ_LIBS="$(EQ_LIBS)" \
 		tools/eqcheck_run.sh $(EQ_RUN) $(EQ_REFERENCE) $(EQ_CANDIDATE) $(EQ_STAGES)
 
-eqcheck-test: eqcheck-netlist
-	tests/eqcheck/run.sh
+equivalence-test: equivalence-netlist
+	tests/equivalence/run.sh
 
-clean: clean-eqcheck
+clean: clean-equivalence
 
-clean-eqcheck:
+clean-equivalence:
 	rm -rf $(EQ_DIR)
