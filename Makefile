@@ -44,7 +44,7 @@ ci: $(MACRO_VIEWS)
 	scripts/regress_lanes.sh
 	tools/bench_sim.sh 1
 	$(MAKE) check-place check-floorplan
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DEFS)/3_5_place_dp.def
 
 # SIGN-OFF

@@ -4,9 +4,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-make --no-print-directory eqcheck-netlist
-placed=build/eqcheck/placed.v
-work=build/eqcheck/bad
+make --no-print-directory equivalence-netlist
+placed=build/equivalence/placed.v
+work=build/equivalence/bad
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -27,7 +27,7 @@ open(sys.argv[2], "w").write(text)
 print(f"inverter {gate.group(2)} ({gate.group(3)} to {gate.group(4)}) made a buffer")
 PYTHON
 
-if make --no-print-directory eqcheck EQ_CANDIDATE="$work/removed_inverter.v" EQ_RUN="$work/run" > "$work/check.log" 2>&1; then
+if make --no-print-directory equivalence EQ_CANDIDATE="$work/removed_inverter.v" EQ_RUN="$work/run" > "$work/check.log" 2>&1; then
     echo "FAIL removed_inverter: the check passed"
     exit 1
 fi
