@@ -18,6 +18,8 @@ that by sweeping E over the window (check_timing_invariance):
 
 * workload and stall (P = 16, K = 8): E from --latency-min (12,000) to
   --latency-max (22,528, the specification's bound at N = 4);
+* workload_n2: E from 6,144 (the full pass alone at N = 8) to 40,960 (the
+  bound at N = 2), so that it suits every N;
 * the other cases: E from P x 384 (the full pass alone at N = 8) to
   (P + K + 1) x 768 + K x 512 (the schedule of the specification at N = 4,
   overhead budget included, plus one more overhead budget).  small_n, r1,
@@ -42,6 +44,8 @@ DEFAULT_OUT = os.path.join(os.path.dirname(HERE), "tests", "cases")
 
 LAT_MIN = 12000
 LAT_MAX = 22528
+LAT_MIN_N2 = 16 * 384
+LAT_MAX_N2 = 40960  # 49,152/N + 8 x (3,072/N + 512) at N = 2
 MARGIN = 64        # idle cycles added beyond the latest possible release
 
 
@@ -783,6 +787,8 @@ def case_small_signal():
 def all_cases(lat_min, lat_max):
     return [
         ("workload", lambda: case_workload(lat_min, lat_max)),
+        ("workload_n2", lambda: case_workload(LAT_MIN_N2, LAT_MAX_N2, name="workload_n2",
+                                              seed=111)),
         ("cfg_change", case_cfg_change),
         ("lengths", case_lengths),
         ("stall", lambda: case_stall(lat_min, lat_max)),

@@ -669,9 +669,9 @@ def test_generated_files_are_current(name, tmp_path):
             assert a.read() == b.read(), "%s/%s is stale or edited" % (name, f)
 
 
-@pytest.mark.parametrize("name", ["workload", "stall", "cfg_change", "lengths", "r1", "r2",
-                                  "r12", "small_n", "reset", "enable_between", "cophase",
-                                  "small_signal"])
+@pytest.mark.parametrize("name", ["workload", "workload_n2", "stall", "cfg_change", "lengths",
+                                  "r1", "r2", "r12", "small_n", "reset", "enable_between",
+                                  "cophase", "small_signal"])
 def test_generated_files_consistent(name):
     """words.hex replayed through the model gives reports.hex; meta agrees."""
     d = os.path.join(CASES_DIR, name)

@@ -26,8 +26,9 @@ for lanes in $lanes_list; do
     tb/models/*.v tb/models/*.sv $sources tb/kangaroo_csi_tb.sv > "$work/build.log" 2>&1
 
   # The workload case spaces its packets for an engine at least as fast as
-  # N = 4, so at N = 2 a packet is dropped and the headers differ.
-  runs="small directed enable_between"
+  # N = 4, so at N = 2 a packet is dropped and the headers differ. The
+  # workload_n2 case spaces them for N = 2 and suits every N.
+  runs="small directed enable_between workload_n2"
   if [ "$lanes" -ge 4 ]; then
     runs="$runs workload"
   fi

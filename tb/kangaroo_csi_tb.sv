@@ -642,8 +642,8 @@ module kangaroo_csi_tb;
   endtask
 
   // RUNS
-  task automatic run_workload();
-    run_case("workload");
+  task automatic run_workload(string name);
+    run_case(name);
     workload_figures();
   endtask
 
@@ -921,7 +921,10 @@ module kangaroo_csi_tb;
 
     // cycle budgets at N = 4
     case (test)
-      "workload":       begin max_cycles = 150000; run_workload(); end
+      "workload":       begin max_cycles = 150000; run_workload("workload"); end
+      // The packets are spaced for N = 2, so this budget holds a whole run at
+      // N = 2 without the scale, as when the bench bound is taken from N = 4.
+      "workload_n2":    begin max_cycles = 200000; run_workload("workload_n2"); end
       "cfg_change":     begin max_cycles = 60000;  run_case("cfg_change"); end
       "lengths":        begin max_cycles = 60000;  run_case("lengths"); end
       "stall":          begin max_cycles = 220000; run_stall(); end
