@@ -63,6 +63,8 @@ own-checks: eco
 	status=0; \
 	python3 scripts/check_vt_share.py $(FINAL).def || status=1; \
 	for corner in ss tt ff; do scripts/check_clock.sh $$corner $(FINAL).def $(FINAL).spef || status=1; done; \
+	scripts/memory_slack.sh $(FINAL).def $(FINAL).spef || status=1; \
+	python3 scripts/bump_sources.py $(FINAL).def --toml signoff/$(DESIGN).toml --check || status=1; \
 	tools/scan_shift.sh $(FINAL).v || status=1; \
 	tools/reset_xprop.sh rtl || status=1; \
 	tools/reset_xprop.sh netlist $(FINAL).v || status=1; \

@@ -1,9 +1,4 @@
 #!/usr/bin/env bash
-# Usage: scripts/check_clock.sh CORNER LAYOUT SPEF [SDC]
-# CORNER is ss, tt or ff. LAYOUT is a routed DEF (read by openroad) or a flat
-# netlist (read by sta). The SDC defaults to the functional mode's. Each chain
-# register's latency and offset from the mean go to
-# CHECK_LOG_DIR/clock_CORNER_chain_registers.tsv.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -24,7 +19,7 @@ case $corner in
     ss) libs_name=WC_NLDM_LIB_FILES ;;
     tt) libs_name=TC_NLDM_LIB_FILES ;;
     ff) libs_name=BC_NLDM_LIB_FILES ;;
-    *) fail "usage: scripts/check_clock.sh ss|tt|ff LAYOUT SPEF [SDC]" ;;
+    *) fail "usage: scripts/check_clock.sh ss|tt|ff DEF|NETLIST SPEF [SDC]" ;;
 esac
 for file in "$layout" "$spef" "$sdc" "$flow_config"; do
     [ -f "$file" ] || fail "missing input ${file:-(none)}"
@@ -60,7 +55,7 @@ log=$log_dir/clock_$corner.log
 export CLOCK_REPORT=$log_dir/clock_${corner}_chain_registers.tsv
 "${tool[@]}" scripts/check_clock.tcl > "$log" 2>&1
 status=$?
-grep -E '^(registers|insertion|earliest|chain registers|clock slew|miss:|CHECK clock)' "$log"
+grep -E '^(sinks|all sinks|registers|memories|chain registers|clock slew|miss:|CHECK clock)' "$log"
 if ! grep -q '^CHECK clock PASS' "$log"; then
     grep -q '^CHECK clock' "$log" || { tail -5 "$log"; fail "no result, see $log"; }
     exit 1

@@ -1,11 +1,13 @@
-# Started by scripts/check_clock.sh, one corner a session, with its inputs in
-# the environment.
-
 # LIMITS
 set clock_name clk
 set max_insertion_ps 350.0
 set max_skew_ps 80.0
 set max_offset_ps 30.0
+set memory_count 10         ;# eight measurement banks, intermediate and atoms
+# Small test layouts without memories lower the count.
+if {[info exists env(CLOCK_MEMORY_COUNT)] && $env(CLOCK_MEMORY_COUNT) ne ""} {
+    set memory_count $env(CLOCK_MEMORY_COUNT)
+}
 
 proc fail {message} {
     puts "CHECK clock FAIL corner=[expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : {?}}] $message"
@@ -89,26 +91,43 @@ foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
 if {![dict size $registers]} {
     fail "no register clocked by $clock_name"
 }
+if {[dict size $memories] < $memory_count} {
+    fail "[dict size $memories] memory clock pins clocked by $clock_name, expected $memory_count"
+}
+if {[llength [all_registers -fall_clock $clock -edge_triggered]]} {
+    fail "falling-edge registers are not measured"
+}
 
 # INSERTION AND SKEW
 # Insertion is the late arrival. Skew, the mean and the offsets use the
 # midpoint of early and late arrival, the latency that port budgets count from.
-set insertion -1e30
-set insertion_pin ""
-dict for {pin latency} [dict merge $registers $memories] {
-    if {[lindex $latency 1] > $insertion} {
-        set insertion [lindex $latency 1]
-        set insertion_pin $pin
+proc spread {sinks} {
+    if {![dict size $sinks]} {
+        return [dict create insertion 0.0 insertion_pin none skew 0.0 \
+            earliest 0.0 earliest_pin none latest 0.0 latest_pin none middle {}]
     }
+    set insertion -1e30
+    set middle {}
+    dict for {pin latency} $sinks {
+        lassign $latency early late
+        if {$late > $insertion} {
+            set insertion $late
+            set insertion_pin $pin
+        }
+        dict set middle $pin [expr {($early + $late) / 2.0}]
+    }
+    set sorted [lsort -real -stride 2 -index 1 $middle]
+    lassign [lrange $sorted 0 1] earliest_pin earliest
+    lassign [lrange $sorted end-1 end] latest_pin latest
+    return [dict create insertion $insertion insertion_pin $insertion_pin skew [expr {$latest - $earliest}] \
+        earliest $earliest earliest_pin $earliest_pin latest $latest latest_pin $latest_pin middle $middle]
 }
-set middle {}
-dict for {pin latency} $registers {
-    dict set middle $pin [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
-}
-set sorted [lsort -real -stride 2 -index 1 $middle]
-lassign [lrange $sorted 0 1] earliest_pin earliest
-lassign [lrange $sorted end-1 end] latest_pin latest
-set skew [expr {$latest - $earliest}]
+
+set all_sinks [spread [dict merge $registers $memories]]
+set register_sinks [spread $registers]
+set memory_sinks [spread $memories]
+# The mean counts registers alone, as the port budgets do.
+set middle [dict get $register_sinks middle]
 set mean [expr {[tcl::mathop::+ {*}[dict values $middle]] / [dict size $middle]}]
 
 # CHAIN PORT REGISTERS
@@ -183,11 +202,12 @@ foreach pin $network {
 
 # VERDICT
 set misses {}
-if {[ps $insertion] > $max_insertion_ps} {
-    lappend misses "insertion [ps $insertion] ps at $insertion_pin"
+if {[ps [dict get $all_sinks insertion]] > $max_insertion_ps} {
+    lappend misses "insertion [ps [dict get $all_sinks insertion]] ps at [dict get $all_sinks insertion_pin]"
 }
-if {[ps $skew] > $max_skew_ps} {
-    lappend misses "skew [ps $skew] ps between $earliest_pin and $latest_pin"
+if {[ps [dict get $all_sinks skew]] > $max_skew_ps} {
+    lappend misses "skew [ps [dict get $all_sinks skew]] ps between [dict get $all_sinks earliest_pin]\
+        and [dict get $all_sinks latest_pin]"
 }
 if {[ps $offset] > $max_offset_ps} {
     lappend misses "chain register $offset_pin [ps $offset] ps from the mean"
@@ -196,15 +216,23 @@ if {$slew_limit ne "" && $slew > $slew_limit} {
     lappend misses "clock slew [ps $slew] ps at $slew_pin over [ps $slew_limit] ps"
 }
 
-puts "registers [dict size $registers], memories [dict size $memories], clock network pins [llength $network]"
-puts "insertion [ps $insertion] ps at $insertion_pin"
-puts "earliest register $earliest_pin [ps $earliest] ps, latest $latest_pin [ps $latest] ps"
+puts "sinks [expr {[dict size $registers] + [dict size $memories]}]: registers [dict size $registers],\
+    memories [dict size $memories], clock network pins [llength $network]"
+foreach {kind sinks} [list "all sinks" $all_sinks registers $register_sinks memories $memory_sinks] {
+    puts "$kind: insertion [ps [dict get $sinks insertion]] ps at [dict get $sinks insertion_pin],\
+        skew [ps [dict get $sinks skew]] ps from [dict get $sinks earliest_pin] [ps [dict get $sinks earliest]] ps\
+        to [dict get $sinks latest_pin] [ps [dict get $sinks latest]] ps"
+}
 puts "chain registers: $capture_count capture chain_in_*, $launch_count launch chain_out_*, farthest $offset_pin"
 puts "clock slew limit: [expr {$slew_limit eq "" ? "none in the SDC" : "[ps $slew_limit] ps"}], worst $slew_pin"
 foreach miss $misses {
     puts "miss: $miss"
 }
-puts [format "CHECK clock %s corner=%s insertion_ps=%s skew_ps=%s mean_ps=%s port_offset_ps=%s clock_slew_ps=%s" \
+puts [format "CHECK clock %s corner=%s insertion_ps=%s skew_ps=%s register_insertion_ps=%s register_skew_ps=%s\
+    memory_insertion_ps=%s memory_skew_ps=%s registers=%d memories=%d mean_ps=%s port_offset_ps=%s clock_slew_ps=%s" \
     [expr {[llength $misses] ? "FAIL" : "PASS"}] $env(CLOCK_CORNER) \
-    [ps $insertion] [ps $skew] [ps $mean] [ps $offset] [ps $slew]]
+    [ps [dict get $all_sinks insertion]] [ps [dict get $all_sinks skew]] \
+    [ps [dict get $register_sinks insertion]] [ps [dict get $register_sinks skew]] \
+    [ps [dict get $memory_sinks insertion]] [ps [dict get $memory_sinks skew]] \
+    [dict size $registers] [dict size $memories] [ps $mean] [ps $offset] [ps $slew]]
 exit [expr {[llength $misses] ? 1 : 0}]

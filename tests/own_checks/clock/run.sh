@@ -9,7 +9,7 @@ run_case() {
     local verdict=$1 shows=$2 name=$3
     shift 3
     python3 tests/own_checks/clock/clock_tree.py $work/$name "$@" || { status=1; return; }
-    CHECK_LOG_DIR=$work/$name.logs expect $verdict clock --shows "$shows" \
+    CHECK_LOG_DIR=$work/$name.logs CLOCK_MEMORY_COUNT=0 expect $verdict clock --shows "$shows" \
         scripts/check_clock.sh ss $work/$name.v $work/$name.spef $work/$name.sdc
 }
 
