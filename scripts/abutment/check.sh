@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Usage: scripts/abutment/check.sh VIEWS_DIR [CORNER...]
-# VIEWS_DIR holds the hand-off views: kangaroo_csi.v and, for each corner (ss,
-# tt, ff), kangaroo_csi_CORNER.lib and kangaroo_csi_CORNER.spef. Each corner
-# prints one CHECK line. The timer is ABUTMENT_TIMER (default tools/timer.sh),
-# the work folder ABUTMENT_WORK (default build/abutment).
+# VIEWS_DIR holds the hand-off views: kangaroo_csi.v, kangaroo_csi_func.sdc
+# and, for each corner (ss, tt, ff), kangaroo_csi_CORNER.lib and
+# kangaroo_csi_CORNER.spef. Each corner prints two CHECK lines. The timer is
+# ABUTMENT_TIMER (default tools/timer.sh), the work folder ABUTMENT_WORK
+# (default build/abutment).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -15,6 +16,7 @@ timer=${ABUTMENT_TIMER:-tools/timer.sh}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 flow_config=${FLOW_CONFIG:-flow/config.mk}
 design=kangaroo_csi
+mode_sdc=constraints/${design}_func.sdc
 
 fail() {
     echo "CHECK abutment FAIL corner=$1 $2"
@@ -38,8 +40,9 @@ for corner in $corners; do
     model=$views/${design}_$corner.lib
     spef=$views/${design}_$corner.spef
     netlist=$views/$design.v
+    handoff_sdc=$views/${design}_func.sdc
     missing=""
-    for file in "$model" "$spef" "$netlist"; do
+    for file in "$model" "$spef" "$netlist" "$handoff_sdc" "$mode_sdc"; do
         [ -f "$file" ] || missing="$missing $file"
     done
     if [ -n "$missing" ]; then
@@ -62,16 +65,22 @@ for corner in $corners; do
         || { fail "$corner" "cannot join the boundary nets, see $work/${corner}_joined.log"; continue; }
 
     # MODEL AND FLAT
-    PAIR_VIEW=model PAIR_LIBS="$model" PAIR_NETLISTS=scripts/abutment/kangaroo_csi_pair.v PAIR_SPEF= \
-        PAIR_SLACKS=$work/${corner}_model.tsv \
+    # The cell libraries come along in the model view for the SDC's driving
+    # cell.
+    rm -f "$work/${corner}"_*.tsv
+    PAIR_VIEW=model PAIR_LIBS="$cells $model" PAIR_NETLISTS=scripts/abutment/kangaroo_csi_pair.v PAIR_SPEF= \
+        PAIR_SDC=$handoff_sdc PAIR_MODE_SDC=$mode_sdc \
+        PAIR_SLACKS=$work/${corner}_model.tsv PAIR_BUDGETS=$work/${corner}_model_budgets.tsv \
         $timer scripts/abutment/time_pair.tcl > "$work/${corner}_model.log" 2>&1 \
         || { fail "$corner" "model timing stopped, see $work/${corner}_model.log"; continue; }
     PAIR_VIEW=flat PAIR_LIBS="$cells" PAIR_NETLISTS="$netlist scripts/abutment/kangaroo_csi_pair.v" PAIR_SPEF=$spef PAIR_JOINED_SPEF=$joined \
-        PAIR_SLACKS=$work/${corner}_flat.tsv \
+        PAIR_SDC=$handoff_sdc PAIR_MODE_SDC=$mode_sdc \
+        PAIR_SLACKS=$work/${corner}_flat.tsv PAIR_BUDGETS=$work/${corner}_flat_budgets.tsv \
         $timer scripts/abutment/time_pair.tcl > "$work/${corner}_flat.log" 2>&1 \
         || { fail "$corner" "flat timing stopped, see $work/${corner}_flat.log"; continue; }
 
     python3 scripts/abutment/compare.py --corner "$corner" --report "$work/${corner}_paths.tsv" \
+        --budgets "$work/${corner}_model_budgets.tsv" "$work/${corner}_flat_budgets.tsv" \
         "$work/${corner}_model.tsv" "$work/${corner}_flat.tsv" || status=1
 done
 exit $status

@@ -4,6 +4,7 @@ import math
 import sys
 
 LIMIT_PS = 10.0
+BUDGET_KEYS = ("inputs_max", "inputs_min", "outputs_max", "outputs_min")
 
 
 def read_slacks(path):
@@ -23,10 +24,40 @@ def read_slacks(path):
     return slacks
 
 
+def check_budgets(corner, paths):
+    """Worst port-path slacks under the hand-off SDC, which must be met in
+    both views."""
+    misses = []
+    figures = []
+    for view, path in zip(("model", "flat"), paths):
+        values = {}
+        for line in open(path):
+            fields = line.split()
+            if len(fields) == 2:
+                values[fields[0]] = fields[1]
+        for key in BUDGET_KEYS:
+            try:
+                value = float(values.get(key, "none"))
+            except ValueError:
+                value = math.nan
+            if math.isnan(value):
+                misses.append(f"no {key} path in the {view} view")
+            elif value < 0:
+                misses.append(f"{key} {value:.1f} ps in the {view} view")
+            figures.append(f"{key}_{view}={value:.1f}")
+    for miss in misses:
+        print(f"miss: {miss}")
+    verdict = "FAIL" if misses else "PASS"
+    print(f"CHECK handoff_budgets {verdict} corner={corner} " + " ".join(figures))
+    return 1 if misses else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--budgets", nargs=2, metavar=("MODEL", "FLAT"),
+                        help="worst port-path slacks of each view")
     parser.add_argument("model")
     parser.add_argument("flat")
     args = parser.parse_args()
@@ -74,7 +105,10 @@ def main():
     verdict = "FAIL" if misses else "PASS"
     figures = " ".join(f"{key}={worst[key][0]:.1f}" for key in ("setup_model", "setup_flat", "hold_model", "hold_flat"))
     print(f"CHECK abutment {verdict} corner={args.corner} {figures} diff_ps={diff:.1f}")
-    return 1 if misses else 0
+    status = 1 if misses else 0
+    if args.budgets:
+        status |= check_budgets(args.corner, args.budgets)
+    return status
 
 
 if __name__ == "__main__":

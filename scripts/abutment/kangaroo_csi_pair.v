@@ -5,11 +5,11 @@ module kangaroo_csi_pair (
     test_mode,
     scan_en,
     west_instance_id,
-    east_instance_id,
+    instance_id,
     west_scan_in,
-    east_scan_in,
+    scan_in,
     west_scan_out,
-    east_scan_out,
+    scan_out,
     chain_in_data,
     chain_in_valid,
     chain_in_last,
@@ -22,21 +22,21 @@ module kangaroo_csi_pair (
     west_rpt_tvalid,
     west_rpt_tlast,
     west_rpt_tready,
-    east_rpt_tdata,
-    east_rpt_tvalid,
-    east_rpt_tlast,
-    east_rpt_tready
+    rpt_tdata,
+    rpt_tvalid,
+    rpt_tlast,
+    rpt_tready
 );
     input clk;
     input rst_n;
     input test_mode;
     input scan_en;
     input [1:0] west_instance_id;
-    input [1:0] east_instance_id;
+    input [1:0] instance_id;
     input [7:0] west_scan_in;
-    input [7:0] east_scan_in;
+    input [7:0] scan_in;
     output [7:0] west_scan_out;
-    output [7:0] east_scan_out;
+    output [7:0] scan_out;
     input [63:0] chain_in_data;
     input chain_in_valid;
     input chain_in_last;
@@ -49,10 +49,10 @@ module kangaroo_csi_pair (
     output west_rpt_tvalid;
     output west_rpt_tlast;
     input west_rpt_tready;
-    output [31:0] east_rpt_tdata;
-    output east_rpt_tvalid;
-    output east_rpt_tlast;
-    input east_rpt_tready;
+    output [31:0] rpt_tdata;
+    output rpt_tvalid;
+    output rpt_tlast;
+    input rpt_tready;
 
     // ABUTMENT
     wire [63:0] link_data;
@@ -61,7 +61,9 @@ module kangaroo_csi_pair (
     wire [3:0] link_tag;
 
     // The position straps and scan inputs stay ports, since a tie would let
-    // the flat netlists drop conditional arcs that the models keep.
+    // the flat netlists drop conditional arcs that the models keep. The east
+    // instance's own ports keep the macro's names, so that the hand-off SDC
+    // reads on the pair unchanged.
     kangaroo_csi west (
         .clk(clk),
         .rst_n(rst_n),
@@ -87,11 +89,11 @@ module kangaroo_csi_pair (
     kangaroo_csi east (
         .clk(clk),
         .rst_n(rst_n),
-        .instance_id(east_instance_id),
+        .instance_id(instance_id),
         .test_mode(test_mode),
         .scan_en(scan_en),
-        .scan_in(east_scan_in),
-        .scan_out(east_scan_out),
+        .scan_in(scan_in),
+        .scan_out(scan_out),
         .chain_in_data(link_data),
         .chain_in_valid(link_valid),
         .chain_in_last(link_last),
@@ -100,9 +102,9 @@ module kangaroo_csi_pair (
         .chain_out_valid(chain_out_valid),
         .chain_out_last(chain_out_last),
         .chain_out_tag(chain_out_tag),
-        .rpt_tdata(east_rpt_tdata),
-        .rpt_tvalid(east_rpt_tvalid),
-        .rpt_tlast(east_rpt_tlast),
-        .rpt_tready(east_rpt_tready)
+        .rpt_tdata(rpt_tdata),
+        .rpt_tvalid(rpt_tvalid),
+        .rpt_tlast(rpt_tlast),
+        .rpt_tready(rpt_tready)
     );
 endmodule

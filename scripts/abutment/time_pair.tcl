@@ -18,17 +18,18 @@ if {$::env(PAIR_SPEF) ne ""} {
 }
 
 # CONSTRAINTS
-read_sdc scripts/abutment/pair.sdc
-# The models were written with the derates of the views SDC and hold them
-# already, so only the flat netlists take those lines here.
+# The hand-off SDC as the integrator reads it. The models hold the derates
+# already, so only the flat netlists take the derate lines of the mode SDC.
+read_sdc $::env(PAIR_SDC)
+set_propagated_clock [all_clocks]
 if {$::env(PAIR_VIEW) eq "flat"} {
-    set views_sdc [open constraints/kangaroo_csi_views.sdc]
-    foreach line [split [read $views_sdc] \n] {
+    set mode_sdc [open $::env(PAIR_MODE_SDC)]
+    foreach line [split [read $mode_sdc] \n] {
         if {[string match "set_timing_derate *" $line]} {
             eval $line
         }
     }
-    close $views_sdc
+    close $mode_sdc
 }
 
 # CHAIN PATHS
@@ -44,5 +45,26 @@ foreach pin [get_pins east/chain_in_*] {
 }
 close $slacks
 
+# PORT BUDGETS
+# The worst setup and hold path from the pair's inputs and to its outputs,
+# which the hand-off SDC constrains at the east instance and the chain ends.
+set budgets [open $::env(PAIR_BUDGETS) w]
+foreach {kind ports} [list inputs [all_inputs -no_clocks] outputs [all_outputs]] {
+    foreach side {max min} {
+        set option [expr {$kind eq "inputs" ? "-from" : "-to"}]
+        set worst none
+        foreach path [find_timing_paths $option $ports -path_delay $side -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "none" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        puts $budgets "${kind}_$side\t$worst"
+    }
+}
+close $budgets
+
 report_checks -through [get_pins east/chain_in_*] -path_delay max -format full_clock_expanded -digits 1
 report_checks -through [get_pins east/chain_in_*] -path_delay min -format full_clock_expanded -digits 1
+report_checks -from [all_inputs -no_clocks] -path_delay min -format full_clock_expanded -digits 1
+report_checks -to [all_outputs] -path_delay max -format full_clock_expanded -digits 1

@@ -1,27 +1,35 @@
 foreach lef $::env(VIEWS_LEFS) {
     read_lef $lef
 }
-foreach lib $::env(VIEWS_LIBS) {
-    read_liberty $lib
-}
 read_def $::env(VIEWS_DEF)
-read_spef $::env(VIEWS_SPEF)
 
-# CONSTRAINTS
-# The functional SDC as the block was timed, written out in full so that it
-# needs none of the files that it sources.
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_FUNC_SDC)
-set_propagated_clock [all_clocks]
-write_sdc $::env(VIEWS_OUT_SDC)
+# SUPPLY PINS
+# The grid makes pins of the M9 straps only. The M8 straps run out to both
+# short edges to meet the neighbour's, so they become pins of their net too.
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+    set pin [odb::dbBPin_create [$block findBTerm $net_name]]
+    set straps 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+                odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                incr straps
+            }
+        }
+    }
+    $pin setPlacementStatus FIRM
+    puts "$net_name: $straps M8 straps added as pin shapes"
+}
 
 # ABSTRACT
-# Each layer that the block uses is blocked over the whole outline, so the
-# integration routes nothing across the block between its own wires.
+# Every layer in use is blocked over the whole outline. The supply layers are
+# opened again afterwards, since they hold only the straps.
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_OUT_LEF)
 
 # NETLIST
-# Fill, tap and decap cells have supply pins only and stay out of it.
+# Fill, tap and decap cells have supply pins only and stay out of it. Tie
+# cells drive logic and stay.
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

@@ -21,3 +21,10 @@ set_propagated_clock [all_clocks]
 
 # MODEL
 write_timing_model -library_name $::env(VIEWS_LIBRARY) $::env(VIEWS_LIB)
+
+# INSERTION
+# The hand-off SDC moves each port budget from the mean register arrival to
+# the clock pin by this figure.
+set insertion [open $::env(VIEWS_INSERTION) w]
+puts $insertion [format %.2f [mean_clock_arrival clk]]
+close $insertion

@@ -1,31 +1,78 @@
 #!/usr/bin/env bash
 # Usage: tests/abutment/run.sh
 # VIEWS_DIR (default build/views/handoff) and ABUTMENT_TEST_CORNER (default ff)
-# choose the views and the corner. The cases are described in
+# choose the views and the corner, ABUTMENT_WORK (default build/abutment) the
+# folder under which the cases run. CONES_LIBS lists the cell and memory
+# Liberty files for the output check. The cases are described in
 # scripts/abutment/README.rst.
 cd "$(dirname "$0")/../.."
 source tests/own_checks/expect.sh
 views=${VIEWS_DIR:-build/views/handoff}
 corner=${ABUTMENT_TEST_CORNER:-ff}
-work=build/checks/tests/abutment
+work=${ABUTMENT_WORK:-build/abutment}/tests
 shifted=$work/shifted_views
 design=kangaroo_csi
 shift_ps=20
 
 rm -rf $work
 mkdir -p $shifted
-for file in $design.v ${design}_$corner.spef; do
+for file in $design.v $design.lef ${design}_func.sdc ${design}_$corner.spef; do
     [ -f $views/$file ] || { echo "wrong: missing $views/$file"; exit 1; }
     ln -sr $views/$file $shifted/$file
 done
-python3 tests/abutment/shift_arc.py --pin "chain_out_data[0]" --ps $shift_ps \
-    $views/${design}_$corner.lib $shifted/${design}_$corner.lib || exit 1
+[ -n "${CONES_LIBS:-}" ] || { echo "wrong: CONES_LIBS is not set"; exit 1; }
 
-# BASELINE
+# ABSTRACT
+# The die is read from a DEF that holds the abstract's own size.
+size=$(awk '$1 == "SIZE" {print $2 * 1000, $4 * 1000}' $views/$design.lef)
+printf 'UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( %s %s ) ;\n' $size > $work/die.def
+expect PASS abstract python3 scripts/views/finish_abstract.py --def $work/die.def $views/$design.lef $work/finished.lef
+python3 tests/abutment/edit_lef.py --shift-pin "chain_in_data[3]" --east 0.2 $views/$design.lef $work/pin_inside.lef || exit 1
+expect FAIL abstract --shows "chain_in_data[3] does not reach the west edge" \
+    python3 scripts/views/finish_abstract.py --def $work/die.def $work/pin_inside.lef $work/finished.lef
+
+# HAND-OFF SDC
+# A port delay counted from a register pin inside the macro must stop the
+# generator, since the integrator has no such pin.
+for corner in ss tt ff; do
+    echo 250 > $work/insertion_$corner.txt
+done
+cp constraints/${design}_func.sdc $work/inner_pin.sdc
+echo 'set_output_delay -clock clk -reference_pin [get_pins u_chain/CLK] 100 [get_ports chain_out_valid]' >> $work/inner_pin.sdc
+if python3 scripts/views/handoff_sdc.py handoff --mode func --insertion ss=$work/insertion_ss.txt \
+        --insertion tt=$work/insertion_tt.txt --insertion ff=$work/insertion_ff.txt \
+        $work/inner_pin.sdc $work/inner_pin_handoff.sdc > $work/inner_pin.log 2>&1; then
+    echo "wrong: the generator took a port delay counted from an inner pin"
+    status=1
+elif grep -q "names objects inside the macro" $work/inner_pin.log; then
+    echo "ok: $(cat $work/inner_pin.log)"
+else
+    echo "wrong: the generator stopped for another reason: $(cat $work/inner_pin.log)"
+    status=1
+fi
+
+# PINS AND STRAPS ACROSS THE JOIN
+expect PASS abutment_join python3 scripts/abutment/check_join.py $views/$design.lef
+python3 tests/abutment/edit_lef.py --shift-pin "chain_out_data[5]" --north 0.064 $views/$design.lef $work/pin_shifted.lef || exit 1
+expect FAIL abutment_join --shows "chain_out_data[5] at ['M6" python3 scripts/abutment/check_join.py $work/pin_shifted.lef
+python3 tests/abutment/edit_lef.py --drop-strap VDD $views/$design.lef $work/strap_dropped.lef || exit 1
+expect FAIL abutment_join --shows "VDD M9 straps are" python3 scripts/abutment/check_join.py $work/strap_dropped.lef
+
+# OUTPUTS BEHIND MEMORIES
+for case in memory_to_register:PASS memory_to_output:FAIL; do
+    top=${case%:*}
+    expect ${case#*:} output_memory --shows "outputs=2 memories=1" \
+        env CONES_LIBS="$CONES_LIBS" CONES_DEF= CONES_NETLIST=tests/abutment/$top.v CONES_TOP=$top \
+        tools/timer.sh scripts/views/check_output_cones.tcl
+done
+
+# BASELINE TIMING
 ABUTMENT_WORK=$work/baseline scripts/abutment/check.sh $views $corner
 [ -f $work/baseline/${corner}_paths.tsv ] || { echo "wrong: the baseline run gave no paths"; exit 1; }
 
 # SHIFTED MODEL
+python3 tests/abutment/shift_arc.py --pin "chain_out_data[0]" --ps $shift_ps \
+    $views/${design}_$corner.lib $shifted/${design}_$corner.lib || exit 1
 expect FAIL abutment --shows "at east/chain_in_data[0]" \
     env ABUTMENT_WORK=$work/shifted scripts/abutment/check.sh $shifted $corner
 

@@ -1,0 +1,301 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+
+PORT_GETTERS = ("get_ports", "get_clocks", "all_inputs", "all_outputs")
+CARRIED = {
+    "create_clock", "set_clock_uncertainty", "set_case_analysis", "set_load",
+    "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path",
+    "set_max_transition", "set_max_fanout", "set_max_capacitance", "set_input_transition",
+}
+HELPER = "/opt/signoff/sdc.tcl"
+
+
+class SdcError(Exception):
+    pass
+
+
+def logical_lines(path):
+    """(line number, text) of each command, continuation lines joined."""
+    lines = []
+    pending, start = "", 0
+    for number, raw in enumerate(open(path), 1):
+        text = raw.rstrip("\n")
+        if not pending:
+            start = number
+        if text.endswith("\\"):
+            pending += text[:-1] + " "
+            continue
+        lines.append((start, pending + text))
+        pending = ""
+    if pending:
+        raise SdcError(f"{path}:{start}: continuation runs past the end of the file")
+    return lines
+
+
+def words(text):
+    """Tcl words at the top level: brackets, braces and quotes kept whole."""
+    result, current, depth, quoted = [], "", 0, False
+    for char in text:
+        if char == '"' and depth == 0:
+            quoted = not quoted
+        elif not quoted and char in "[{":
+            depth += 1
+        elif not quoted and char in "]}":
+            depth -= 1
+        if char.isspace() and depth == 0 and not quoted:
+            if current:
+                result.append(current)
+            current = ""
+        else:
+            current += char
+    if depth or quoted:
+        raise SdcError(f"unbalanced brackets or quotes in: {text}")
+    if current:
+        result.append(current)
+    return result
+
+
+def commands(path):
+    """(line number, words, text) of each command. A block guarded by a flow
+    flag (if {![info exists ::NAME]} {...}) is opened, because no session
+    outside the flow sets such a flag."""
+    result = []
+    guard = None
+    for number, text in logical_lines(path):
+        stripped = text.strip()
+        if re.fullmatch(r"# [A-Z][A-Z ]+", stripped):
+            result.append((number, ["#"], stripped))
+            continue
+        if not stripped or stripped.startswith("#"):
+            continue
+        match = re.fullmatch(r"if\s*\{\s*!\s*\[info exists ::\w+\]\s*\}\s*\{", stripped)
+        if match:
+            if guard is not None:
+                raise SdcError(f"{path}:{number}: nested flag block")
+            guard = number
+            continue
+        if stripped == "}" and guard is not None:
+            guard = None
+            continue
+        result.append((number, words(stripped), stripped))
+    if guard is not None:
+        raise SdcError(f"{path}:{guard}: flag block never closed")
+    return result
+
+
+def check_port_objects(number, text):
+    for getter in re.findall(r"\[\s*(\w+)", text):
+        if getter not in PORT_GETTERS:
+            raise SdcError(f"line {number}: names objects inside the macro ({getter}): {text}")
+
+
+def shifted(value, offset, round_up):
+    total = value + offset
+    return math.ceil(total - 1e-9) if round_up else math.floor(total + 1e-9)
+
+
+def write_model(path, output):
+    kept = []
+    dropped = 0
+    for raw in open(path):
+        if re.match(r"\s*set_driving_cell\b", raw):
+            if raw.rstrip().endswith("\\"):
+                raise SdcError(f"{path}: set_driving_cell continues on the next line")
+            dropped += 1
+            continue
+        kept.append(raw)
+    with open(output, "w") as out:
+        out.write(f"# Written by scripts/views/handoff_sdc.py from {path} without its\n"
+                  "# set_driving_cell lines, for writing the timing models. Do not edit.\n\n")
+        out.writelines(kept)
+    print(f"{output}: {path} without {dropped} set_driving_cell line(s)")
+
+
+def write_handoff(path, mode, insertion, output):
+    items = commands(path)
+    reference = None
+    helper = False
+    derates = []
+    sections = [("", [])]
+    latency_free = set()
+
+    # Ports whose only bound ignores clock latency keep their delay as written.
+    for number, command, text in items:
+        if command[0] == "set_max_delay" and "-ignore_clock_latency" in command and "-from" in command:
+            latency_free.add(command[command.index("-from") + 1])
+
+    low, high = min(insertion.values()), max(insertion.values())
+    shifts = 0
+    for number, command, text in items:
+        name = command[0]
+        body = sections[-1][1]
+        if name == "#":
+            sections.append((text, []))
+        elif name == "source":
+            if command[1:] != [HELPER]:
+                raise SdcError(f"{path}:{number}: sources an unknown file: {text}")
+            helper = True
+        elif name == "set" and len(command) == 3:
+            value = command[2]
+            match = re.fullmatch(r"\[at_mean_arrival (\w+)\]", value)
+            if match:
+                if not helper:
+                    raise SdcError(f"{path}:{number}: at_mean_arrival before the helper is sourced")
+                reference = (command[1], match.group(1))
+                continue
+            if not re.fullmatch(r"\[(get_ports|all_inputs|all_outputs)\b[^\[\]]*\]", value):
+                raise SdcError(f"{path}:{number}: cannot carry over: {text}")
+            body.append(text)
+        elif name == "set_timing_derate":
+            derates.append(text)
+        elif name == "set_driving_cell":
+            if command[-1] == "[all_inputs]":
+                command[-1] = "[all_inputs -no_clocks]"
+            elif re.search(r"\bclk\b", command[-1]):
+                raise SdcError(f"{path}:{number}: a driving cell on clk: {text}")
+            check_port_objects(number, command[-1])
+            body.append(" ".join(command))
+        elif name in ("set_input_delay", "set_output_delay"):
+            body.extend(port_delay(path, number, command, reference, latency_free, low, high))
+            shifts += 1
+        elif name in CARRIED:
+            check_port_objects(number, text)
+            body.append(text)
+        else:
+            raise SdcError(f"{path}:{number}: cannot carry over: {text}")
+
+    if not shifts:
+        raise SdcError(f"{path}: no port delays")
+    if not derates:
+        raise SdcError(f"{path}: no set_timing_derate, so the rule for the models is unknown")
+    global_derates = {}
+    for text in derates:
+        match = re.fullmatch(r"set_timing_derate\s+-(early|late)\s+([0-9.]+)", text)
+        if match:
+            global_derates[match.group(1)] = match.group(2)
+    if set(global_derates) != {"early", "late"}:
+        raise SdcError(f"{path}: no global early and late set_timing_derate")
+
+    corners = ", ".join(f"{corner.upper()} {value:.1f}" for corner, value in insertion.items())
+    header = [
+        f"# Hand-off constraints of kangaroo_csi, {mode} mode. Written by",
+        f"# scripts/views/handoff_sdc.py from {path}. Do not edit.",
+        "#",
+        "# Port delays count from the clock edge at the macro's clk pin. The macro",
+        "# was closed with budgets that count from the mean clock arrival at its",
+        "# registers, which follows that edge by the insertion delay",
+        f"# ({corners} ps).",
+        "# Each delay below is the block's budget moved by the insertion of the",
+        "# corner at which it is tightest for the macro, so this one file holds at",
+        "# every corner.",
+    ]
+    if latency_free:
+        names = ", ".join(sorted(re.sub(r"\[get_ports (\S+)\]", r"\1", port) for port in latency_free))
+        header += [
+            f"# Inputs bounded by a delay that ignores clock latency ({names})",
+            "# keep their delay as the block had it.",
+        ]
+    header += [
+        "#",
+        "# The Liberty models carry the macro's on-chip variation inside their arcs,",
+        f"# early {global_derates['early']} and late {global_derates['late']} on cells and nets and the memories' own",
+        "# derates, as the block was timed with:",
+    ]
+    header += [f"#   {text}" for text in derates]
+    header += [
+        "# Do not derate the macro's arcs again. The top's own derates apply to its",
+        "# own cells and nets.",
+    ]
+    for title, lines in sections:
+        if lines:
+            header += [""] + ([title] if title else []) + lines
+    with open(output, "w") as out:
+        out.write("\n".join(header) + "\n")
+    print(f"{output}: {path} with port delays at the clk pin, insertion {low:.1f} to {high:.1f} ps")
+
+
+def port_delay(path, number, command, reference, latency_free, low, high):
+    name = command[0]
+    objects = command[-1]
+    check_port_objects(number, " ".join(command))
+    options = command[1:-1]
+    sides = []
+    counted_from_registers = False
+    value = None
+    index = 0
+    while index < len(options):
+        option = options[index]
+        if reference and option == "{*}$" + reference[0]:
+            counted_from_registers = True
+        elif option in ("-max", "-min"):
+            sides.append(option)
+        elif option == "-clock" and index + 1 < len(options):
+            index += 1
+            clock = options[index]
+            if reference and clock != reference[1]:
+                raise SdcError(f"{path}:{number}: a second clock ({clock})")
+        elif option == "-add_delay":
+            raise SdcError(f"{path}:{number}: -add_delay is not carried over")
+        elif re.fullmatch(r"-?[0-9.]+", option) and value is None:
+            value = float(option)
+        else:
+            raise SdcError(f"{path}:{number}: cannot carry over option {option}: {' '.join(command)}")
+        index += 1
+    if value is None:
+        raise SdcError(f"{path}:{number}: no delay value: {' '.join(command)}")
+    clock = reference[1] if reference else "clk"
+
+    if not sides and not (counted_from_registers and objects not in latency_free):
+        return [f"{name} -clock {clock} {value:g} {objects}"]
+    lines = []
+    for side in sides or ["-max", "-min"]:
+        delay = value
+        if counted_from_registers and objects not in latency_free:
+            # Inputs: the latest arrival may move by the least insertion and
+            # the earliest by the most. Outputs: the other way round.
+            if name == "set_input_delay":
+                delay = shifted(value, low, False) if side == "-max" else shifted(value, high, True)
+            else:
+                delay = shifted(value, -high, False) if side == "-max" else shifted(value, -low, True)
+        text = f"{delay:.0f}" if float(delay).is_integer() else f"{delay}"
+        lines.append(f"{name} -clock {clock} {side} {text} {objects}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=("model", "handoff"))
+    parser.add_argument("--mode", help="mode name for the file's title")
+    parser.add_argument("--insertion", action="append", metavar="CORNER=FILE",
+                        help="each corner's mean register clock arrival in ps, one number in the file")
+    parser.add_argument("mode_sdc")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    try:
+        if args.kind == "model":
+            write_model(args.mode_sdc, args.output)
+            return 0
+        if not args.mode or not args.insertion:
+            raise SdcError("handoff needs --mode and --insertion")
+        insertion = {}
+        for item in args.insertion:
+            corner, _, file = item.partition("=")
+            text = open(file).read().split()
+            if len(text) != 1:
+                raise SdcError(f"{file}: expected one number, found {text}")
+            insertion[corner] = float(text[0])
+            if not 0 < insertion[corner] < 1000:
+                raise SdcError(f"{file}: insertion {insertion[corner]} ps is out of range")
+        write_handoff(args.mode_sdc, args.mode, insertion, args.output)
+    except (SdcError, OSError, ValueError) as error:
+        print(f"handoff_sdc: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
