@@ -25,6 +25,8 @@ def scale_numbers(text, factor):
 # delay arcs at nominal, early times in the groups with an sdf_cond and late
 # times in the others. Their tables are scaled here by the SDC's early and late
 # factors, which is exact while no path to an output passes a memory.
+# scripts/views/check_output_cones.tcl checks that before the models are
+# written.
 def scale_group(lines, factors, counts):
     body = "".join(lines)
     kind = re.search(r"timing_type\s*:\s*(\w+)", body)

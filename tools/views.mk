@@ -11,8 +11,9 @@ VIEWS_DEF     ?= $(FLOW_WORK)/eco/$(DESIGN).def
 VIEWS_GDS     ?= $(FLOW_WORK)/eco/$(DESIGN).gds
 VIEWS_THREADS ?= 3
 VIEWS_CORNERS  = ss tt ff
-VIEWS_SDC      = constraints/kangaroo_csi_views.sdc
+VIEWS_MODES    = func shift
 FUNC_SDC       = constraints/kangaroo_csi_func.sdc
+MODEL_SDC      = $(VIEWS_WORK)/model.sdc
 ABUTMENT_WORK ?= build/abutment
 
 views_corner_libs_ss = WC_NLDM_LIB_FILES
@@ -21,11 +22,17 @@ views_corner_libs_ff = BC_NLDM_LIB_FILES
 views_lefs = $(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)
 views_libs = $(call orfs_value,$(views_corner_libs_$(1))) $(call orfs_value,ADDITIONAL_LIBS)
 
-.PHONY: views views-abstract views-ss views-tt views-ff abutment abutment-test clean-views
+VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).gds \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 
-views: views-abstract $(addprefix views-,$(VIEWS_CORNERS)) $(VIEWS_DIR)/$(DESIGN).gds
+.PHONY: views views-abstract views-ss views-tt views-ff views-sdc abutment abutment-test clean-views
 
-views-abstract: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).sdc
+views: $(VIEWS_FILES)
+	@cat $(VIEWS_WORK)/abstract_check.log $(VIEWS_WORK)/output_memory.log
+	@ls -l $(VIEWS_FILES)
+
+views-abstract: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v
 
 views-ss: $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ss.spef
 
@@ -33,65 +40,95 @@ views-tt: $(VIEWS_DIR)/$(DESIGN)_tt.lib $(VIEWS_DIR)/$(DESIGN)_tt.spef
 
 views-ff: $(VIEWS_DIR)/$(DESIGN)_ff.lib $(VIEWS_DIR)/$(DESIGN)_ff.spef
 
+views-sdc: $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+
 # The ECO folder holds the final layout, repaired or as routed.
 $(FLOW_WORK)/eco/$(DESIGN).def $(FLOW_WORK)/eco/$(DESIGN).gds: $(FLOW_WORK)/eco.done
 
-# The views SDC repeats the functional one without set_driving_cell. Stop
-# where the two have drifted apart.
-$(VIEWS_WORK)/views_sdc.diff: $(FUNC_SDC) $(VIEWS_SDC)
+# MODEL CONSTRAINTS
+# The functional SDC without set_driving_cell. The model writer counts a
+# driving cell on clk into every arc of the model, and no SDC command removes
+# one once it is set.
+$(MODEL_SDC): $(FUNC_SDC) scripts/views/handoff_sdc.py
 	mkdir -p $(@D)
-	grep -v -e '^ *#' -e '^ *$$' -e set_driving_cell $(FUNC_SDC) > $@.func
-	grep -v -e '^ *#' -e '^ *$$' $(VIEWS_SDC) > $@.views
-	diff $@.func $@.views > $@ || (cat $@; echo "$(VIEWS_SDC) no longer matches $(FUNC_SDC)"; exit 1)
+	python3 scripts/views/handoff_sdc.py model $(FUNC_SDC) $@
 
-# TIMING MODEL AND PARASITICS OF ONE CORNER
+# OUTPUTS BEHIND MEMORIES
+# The derates of the clock-to-output arcs below hold only where no path to
+# an output passes a memory, whose own derate is larger.
+$(VIEWS_WORK)/output_memory.log: $(VIEWS_DEF) scripts/views/check_output_cones.tcl
+	mkdir -p $(@D)
+	CONES_LEFS="$(views_lefs)" \
+	CONES_LIBS="$(call views_libs,ss)" \
+	CONES_DEF=$(VIEWS_DEF) \
+		$(LAYPNR) -threads $(VIEWS_THREADS) -no_init -exit scripts/views/check_output_cones.tcl > $@.tmp 2>&1 \
+		|| (grep -E "^miss|^CHECK|Error" $@.tmp; exit 1)
+	grep -E "^miss|^CHECK" $@.tmp > $@
+	grep -q "^CHECK output_memory PASS" $@ || (cat $@; rm $@; exit 1)
+
+# TIMING MODEL, PARASITICS AND INSERTION OF ONE CORNER
 # The model writer leaves the derates out of the clock-to-output arcs, so
-# tools/derate_model_outputs.py puts them in from the views SDC.
-$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DEF) $(VIEWS_WORK)/views_sdc.diff \
-		scripts/views/write_timing.tcl tools/derate_model_outputs.py flow/config.mk
+# tools/derate_model_outputs.py puts them in from the model SDC.
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_WORK)/insertion_%.txt: $(VIEWS_DEF) $(MODEL_SDC) \
+		$(VIEWS_WORK)/output_memory.log scripts/views/write_timing.tcl tools/derate_model_outputs.py flow/config.mk
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	VIEWS_LEFS="$(views_lefs)" \
 	VIEWS_LIBS="$(call views_libs,$*)" \
 	VIEWS_DEF=$(VIEWS_DEF) \
 	VIEWS_RC=$(call orfs_value,PLATFORM_DIR)/setRC.tcl \
 	VIEWS_RULES=$(call orfs_value,RCX_RULES) \
-	VIEWS_SDC=$(VIEWS_SDC) \
+	VIEWS_SDC=$(MODEL_SDC) \
 	VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef \
 	VIEWS_LIBRARY=$(DESIGN)_$* \
 	VIEWS_LIB=$(VIEWS_WORK)/$(DESIGN)_$*.lib \
+	VIEWS_INSERTION=$(VIEWS_WORK)/insertion_$*.txt \
 		$(LAYPNR) -threads $(VIEWS_THREADS) -no_init -exit scripts/views/write_timing.tcl \
 		> $(VIEWS_WORK)/timing_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/timing_$*.log; exit 1)
-	python3 tools/derate_model_outputs.py --sdc $(VIEWS_SDC) \
+	python3 tools/derate_model_outputs.py --sdc $(MODEL_SDC) \
 		$(VIEWS_WORK)/$(DESIGN)_$*.lib $(VIEWS_DIR)/$(DESIGN)_$*.lib
 
-# ABSTRACT, NETLIST AND SDC
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).sdc &: $(VIEWS_DEF) \
-		$(VIEWS_DIR)/$(DESIGN)_ss.spef $(FUNC_SDC) scripts/views/write_abstract.tcl
+# HAND-OFF SDC OF EACH MODE
+# Written from the mode SDC as it stands, with the port budgets moved to the
+# clk pin by the insertion of every corner.
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc scripts/views/handoff_sdc.py \
+		$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/insertion_$(corner).txt)
+	mkdir -p $(@D)
+	python3 scripts/views/handoff_sdc.py handoff --mode $* \
+		$(foreach corner,$(VIEWS_CORNERS),--insertion $(corner)=$(VIEWS_WORK)/insertion_$(corner).txt) $< $@
+
+# ABSTRACT AND NETLIST
+# scripts/views/finish_abstract.py keeps the obstructions on M1 to M7 and
+# checks every pin's edge and layer against the die.
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(VIEWS_DEF) scripts/views/write_abstract.tcl \
+		scripts/views/finish_abstract.py scripts/views/lef_macro.py
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	VIEWS_LEFS="$(views_lefs)" \
-	VIEWS_LIBS="$(call views_libs,ss)" \
 	VIEWS_DEF=$(VIEWS_DEF) \
-	VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN)_ss.spef \
-	VIEWS_FUNC_SDC=$(FUNC_SDC) \
-	VIEWS_OUT_LEF=$(VIEWS_DIR)/$(DESIGN).lef \
+	VIEWS_OUT_LEF=$(VIEWS_WORK)/$(DESIGN)_written.lef \
 	VIEWS_OUT_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
-	VIEWS_OUT_SDC=$(VIEWS_DIR)/$(DESIGN).sdc \
 		$(LAYPNR) -threads $(VIEWS_THREADS) -no_init -exit scripts/views/write_abstract.tcl \
 		> $(VIEWS_WORK)/abstract.log 2>&1 || (tail -20 $(VIEWS_WORK)/abstract.log; exit 1)
+	python3 scripts/views/finish_abstract.py --def $(VIEWS_DEF) $(VIEWS_WORK)/$(DESIGN)_written.lef $(VIEWS_DIR)/$(DESIGN).lef \
+		> $(VIEWS_WORK)/abstract_check.log || (cat $(VIEWS_WORK)/abstract_check.log; exit 1)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # ABUTMENT CHECK
-# Two instances side by side, timed on the chain paths from the models and
-# flat, at every corner.
-abutment: views-abstract $(addprefix views-,$(VIEWS_CORNERS))
+# Two instances side by side: the pins and straps across the join, then the
+# chain paths timed from the models and flat at every corner.
+abutment: $(VIEWS_FILES)
+	status=0; \
+	python3 scripts/abutment/check_join.py $(VIEWS_DIR)/$(DESIGN).lef || status=1; \
 	ABUTMENT_WORK=$(ABUTMENT_WORK) LAYPNR=$(LAYPNR) TIMER_THREADS=$(VIEWS_THREADS) \
-		scripts/abutment/check.sh $(VIEWS_DIR) $(VIEWS_CORNERS)
+		scripts/abutment/check.sh $(VIEWS_DIR) $(VIEWS_CORNERS) || status=1; \
+	exit $$status
 
-abutment-test: views-abstract views-ff
-	LAYPNR=$(LAYPNR) TIMER_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) tests/abutment/run.sh
+abutment-test: $(VIEWS_FILES)
+	LAYPNR=$(LAYPNR) TIMER_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) ABUTMENT_WORK=$(ABUTMENT_WORK) \
+	CONES_LIBS="$(call orfs_value,WC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)" \
+		tests/abutment/run.sh
 
 clean: clean-views
 
