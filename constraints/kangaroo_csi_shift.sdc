@@ -5,10 +5,11 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Shift holds test_mode and scan_en high, which also opens every clock gate and
-# lets rst_n bypass the synchronizer.
+# test_mode is held high, which lets rst_n bypass the synchronizer. scan_en
+# stays free and is timed as an input at the shift rate, so that its buffer
+# tree to every scan enable and clock-gate test enable is signed off. Its
+# capture cycles are timed at the same rate.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -76,8 +76,9 @@ are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
        turnarounds overlap the passes, and the bench prints both figures.
      - bench run ``workload`` (latency 18,340 cycles, asserted against
        22,528; interval 18,483 against the goal of 24,000); regression at
-       N = 8 (latency 9,952 against 13,312). Open: the latency at N = 2,
-       whose workload case is spaced for N = 4.
+       N = 8 (latency 9,952 against 13,312); run ``workload_n2``, spaced
+       for N = 2, in the lane regression (latency 35,771 against 40,960 at
+       N = 2, 10,186 against 13,312 at N = 8)
    * - R7
      - Double width on M6 and M7 is not a legal width, M7 is vertical, and
        the hand estimate of insertion reached 355 ps against 350.

@@ -57,7 +57,7 @@ LVT first, registers kept, before scan and layout):
      - 84,394
      - 16,776
      - 18,255
-     - about 37,000 cycles, estimated from the schedule (not measured)
+     - 36,109 cycles (bench run ``workload_n2``, regression at N = 2)
    * - 4
      - 101,302
      - 19,744
@@ -676,12 +676,28 @@ synthesis period of 780 ps:
    * - cells and memories at the floorplan, port buffers and ties included
      - 22,603 um2
    * - core at 53% starting utilization
-     - 42,547 um2 (408.24 x 104.22 um), 53.13%
+     - 42,449 um2 (415.908 x 102.06 um), 53.25%
    * - die
-     - 410.4 x 105.84 um, 38 pitches of the 10.8 um M9 mesh, aspect 3.9
+     - 418.08 x 104.52 um (43,698 um2), exactly 4:1, 39 pitches of the
+       10.72 um M8/M9 mesh
 
-The core top lies on a row whose index is 4 modulo 8, so that a memory flush
-with it has its M4 pins on the M4 tracks.
+The die is chosen from three grids. Its width must be a whole number of mesh
+pitches, so that the supply pattern continues across an abutment, and its
+height a quarter of the width. The core top must lie on a row whose index is
+4 modulo 8 (a multiple of 2.16 um), so that a memory flush with it has its
+M4 pins on the M4 tracks. Of the 4:1 outlines between 43,000 and 44,000 um2,
+a 10.8 um pitch gives none (38 pitches are 42,120 um2 and 39 are
+44,352 um2), while 39 pitches of 10.72 um, which is a whole number of M8 and
+M9 tracks, give 418.08 x 104.52 um. The core then runs from row 2 to row 380
+(0.54 to 102.6 um), and the 1.92 um above the memories carries the report
+wires to the north edge. The core is 7,702 sites wide from x = 1.08 um. The
+floorplan check measures 52.76% over the placed cells and memories, taps
+left out (run r07).
+
+The first plan was 312 x 78 um. Synthesis gave about twice the cells of the
+requirements' estimate (see the size section), so the outline grew with it,
+and the chain crossing and the clock's reach to the short edges grew to
+about 416 um and 209 um. Both are budgeted below.
 
 Macro row. The ten memories sit flush with the north core edge. Each
 antenna's set 0 and set 1 banks face each other across a 12.0 um channel,
@@ -689,10 +705,10 @@ the west one rotated 180 degrees and the east one mirrored, so that both pin
 edges face the channel and the clock, address and control pins are at the
 bottom. Each channel carries the 278 signal pins of two banks on M4 and has
 room for the hold buffers that the memory inputs need. Antennas 0 and 1 sit
-west of the centre (banks at x = 29.9, 58.6, 104.2 and 132.9 um), antennas 2
-and 3 east of it (260.8, 289.5, 335.1 and 363.9 um). The intermediate and
-atom memories flank a 20 um gap at the north centre (x = 178.5 and 215.2 um),
-where the report pins leave. The memories take 42.0 um of the 104.22 um core
+west of the centre (banks at x = 31.2, 59.9, 106.8 and 135.5 um), antennas 2
+and 3 east of it (265.8, 294.6, 341.4 and 370.1 um). The intermediate and
+atom memories flank a 20 um gap at the north centre (x = 182.3 and 219.0 um),
+where the report pins leave. The memories take 42.0 um of the 102.06 um core
 height; logic fills the rest and the gaps between the pairs.
 
 Pins. The chain inputs are on the west edge and the chain outputs on the east
@@ -702,25 +718,114 @@ edges. The report pins are at the north centre, and ``clk``, ``rst_n``,
 ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and ``instance_id`` at
 the south centre.
 
-Chain timing. The west bank drives the east bank across about 400 um in one
+Chain timing. The west bank drives the east bank across about 416 um in one
 cycle. By our estimate of buffered M6 wiring at SS (about 60 ps per 100 um)
-the wire takes about 250 ps, well inside the 1,000 ps cycle; the first placed
-design showed more than 290 ps of slack on every chain path (run r01). The input and output budgets of
-350 ps each leave 650 ps for the neighbour's register-to-pin and pin-to-
-register paths across an abutment.
+the wire takes about 250 ps, well inside the 1,000 ps cycle. The input and
+output budgets of 350 ps each leave 650 ps for the neighbour's
+register-to-pin and pin-to-register paths across an abutment.
 
-Power grid. M1 and M2 carry the rails, M5 straps (0.12 um at a 5.4 um pitch)
-stitch the rails and cross the memories' M4 supply pins, M6 straps (0.288 um
-at 5.4 um) and M7 straps (0.544 um at 10.8 um) carry the current up, and the
-M8 and M9 mesh carries 1.6 um straps at a 10.8 um pitch, VDD and VSS
-alternating every half pitch. Every via joins two neighbouring layers: a
-stack straight from M5 to M8 left minimum pads on M6 and M7 that broke the
-deck's M6 maximum width and V7 enclosure (run r05). The mesh starts a quarter
-pitch in from the west edge and the die is a whole number of pitches wide,
-so the pattern continues across an abutment. The static IR drop, with each rail fed
-at assumed bumps (16 um pads 50 um apart, the VSS array 25 um east of the
-VDD array), is 0.93% against the 3% limit (run r06). The macro's own share
-of a hierarchy's drop budget is therefore small.
+Power grid
+----------
+
+The requirements allow 3% of static drop on each rail, shared between the
+levels of the hierarchy, since their drops add. We give the macro half of
+it, 1.5%, and leave the other half to the modem's grid above M9 and to the
+bumps. The drop is analysed at the typical corner (0.70 V), so the macro's
+share is 10.5 mV.
+
+M1 and M2 carry the cell rails. M5 straps (0.12 um at a 5.4 um pitch) stitch
+the rails and cross the memories' M4 supply pins, M6 straps (0.288 um at
+5.4 um) and M7 straps (0.544 um at 10.72 um) carry the current up, and the
+M8 and M9 mesh carries 1.6 um straps at a 10.72 um pitch, VDD and VSS
+alternating every half pitch. The first M9 strap (VSS) is centred a quarter
+pitch (2.68 um) in from the west edge and the first VDD strap three quarters
+(8.04 um), so the last strap of one instance and the first of its east
+neighbour are half a pitch apart. M8 runs out to the short edges.
+
+The strap sizes follow from the drop. At the workload's 57.5 mW (an estimate
+that rests on the memories' assumed 3 and 2 mW, run r07) each rail carries
+about 82 mA, or 1.9 uA per um2 of die. A strap that collects a uniform load
+and is fed at both ends drops ``i R L^2 / 8``. With the kit's sheet
+resistances (M1 1.27, M2 0.83, M5 0.46, M6 0.38, M7 0.40, M8 0.34 and M9
+0.36 ohm per square) the layers below M8 drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Span between feeds
+     - Drop
+   * - M1 and M2 rails
+     - 5.4 um (M5 pitch)
+     - 0.05 mV
+   * - M5, 0.12 um
+     - 5.4 um (M6 pitch)
+     - 0.14 mV
+   * - M6, 0.288 um
+     - 10.72 um (M7 pitch)
+     - 0.19 mV
+   * - M7, 0.544 um
+     - 10.72 um (M8 pitch)
+     - 0.21 mV
+   * - sum
+     -
+     - 0.60 mV (0.09%)
+
+The mesh spreads the current from the bumps. Each rail's straps act as a
+sheet of ``R p / w`` ohm per square (p the pitch, w the width), and each bump
+feeds a 50 x 50 um cell with about 4.7 mA. A sheet fed at such an array
+drops about ``I R ln(b / a) / (2 pi)`` (b the bump pitch, a the pad's half
+width of 8 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8/M9 strap width
+     - Sheet (ohm per square)
+     - Mesh drop
+     - Estimate with the lower layers
+   * - 0.8 um
+     - 4.64
+     - 6.4 mV
+     - 0.99%
+   * - 1.2 um
+     - 3.09
+     - 4.2 mV
+     - 0.69%
+   * - 1.6 um
+     - 2.32
+     - 3.2 mV
+     - 0.54%
+   * - 2.4 um
+     - 1.55
+     - 2.1 mV
+     - 0.39%
+
+The analysis reads 1.00% on VDD and 1.02% on VSS with 1.6 um straps
+(run r07), about 1.9 times this estimate, because each strap is fed at three
+points under a pad rather than over the pad's area and the via stacks and
+the memories' pin currents add their own drop. With that factor, 1.2 um
+straps would reach about 1.3% and 0.8 um about 1.8%, over the share. We keep
+1.6 um, which leaves a third of the share for the memories' real power,
+still an estimate. M8 and M9 carry no signals, so the width costs no
+routing.
+
+M5 to M7 also carry signals, and M6 carries the chain bus and the clock
+trunk. Each strap pair blocks about 8 of the 112 M5 tracks in its 5.4 um
+pitch (7%), 12 of the 84 M6 tracks (14%) and 20 of the 167 M7 tracks in
+10.72 um (12%). The lower layers take only 0.09% of drop, so they are not
+widened. They cannot be dropped either. Every via joins two neighbouring
+layers, because a stack straight from M5 to M8 left minimum pads on M6 and
+M7 that broke the deck's M6 maximum width and V7 enclosure (run r05), so M6
+and M7 each need a strap under every via. The global router found 32% of
+M6's tracks and 12% of M7's in use (run r07).
+
+The drop is analysed with each rail fed at an assumed bump array: 16 um
+pads 50 um apart in two rows centred on the die, the VSS array 25 um east of
+the VDD array. ``scripts/bump_sources.py`` reads the M9 straps under each
+pad from the final DEF and writes the feed points into the sign-off
+configuration, and ``make own-checks`` fails when the two disagree. The
+figure is therefore an estimate until the modem's bump map exists.
 
 Clock. ``clk`` enters at the south centre and reaches about 19,800 register
 and ten memory clock pins. The insertion budget at SS is about 300 ps: root

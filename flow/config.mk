@@ -28,14 +28,15 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/kangaroo_csi_flow.sdc
 # The core holds the standard cells of the synthesis at its 780 ps target
 # (14,674 um2), their growth in the scan swap (19,744 flops at 0.0729 um2),
 # the floorplan's port buffers and ties, and the 6,340 um2 of SRAM at 0.53
-# utilization: about 42,600 um2 in a 4:1 outline. The die is 38 M9 pitches of
-# 10.8 um wide. The core top lies on row 388 of the die, since a memory flush
-# with it then has its M4 pins on the M4 tracks (a row index of 4 modulo 8),
-# and the bottom margin takes up the rest.
-export DIE_AREA  = 0 0 410.4 105.84
-export CORE_AREA = 1.08 0.54 409.32 104.76
+# utilization: about 42,600 um2. The die is exactly four times as wide as it
+# is tall and 39 pitches of the 10.72 um M8/M9 mesh wide. The core top lies
+# on row 380, since a memory flush with it then has its M4 pins on the M4
+# tracks (a row index of 4 modulo 8), which leaves 1.92 um above the memories
+# for the report wires. The core is a whole number of sites wide.
+export DIE_AREA  = 0 0 418.08 104.52
+export CORE_AREA = 1.08 0.54 416.988 102.6
 
-export M9_PITCH        = 10.8
+export M9_PITCH        = 10.72
 export SRAM_CHANNEL    = 12.0
 export REPORT_GAP      = 20.0
 export CHANNEL_MOUTH   = 5.4

@@ -5,7 +5,8 @@ import re
 import sys
 
 UTILIZATION = 53.0
-UTILIZATION_TOLERANCE = 1.0
+UTILIZATION_TOLERANCE = 0.5
+ASPECT = 4
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 ORIENTATION = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY", "E": "R90", "W": "R270", "FE": "MY90", "FW": "MX90"}
 
@@ -38,7 +39,8 @@ class Def:
         text = open(path).read()
         self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-        self.die = [int(value) / self.units for value in die.groups()]
+        self.die_units = [int(value) for value in die.groups()]
+        self.die = [value / self.units for value in self.die_units]
         self.components = {}
         for match in re.finditer(r"\n    - (\S+) (\S+)(.*?);", self.section(text, "COMPONENTS")[0], re.S):
             name, master, body = match.groups()
@@ -353,8 +355,17 @@ def check_utilization(report, design, sizes, core):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100 * area / core_area
     report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 "floorplan utilization %.2f%% (cells and memories over %.0f um2 of core; want %.0f +- %.0f)"
+                 "floorplan utilization %.2f%% (cells and memories over %.0f um2 of core; want %.1f +- %.1f)"
                  % (utilization, core_area, UTILIZATION, UTILIZATION_TOLERANCE))
+
+
+# OUTLINE
+def check_outline(report, design):
+    left, bottom, right, top = design.die_units
+    width, height = right - left, top - bottom
+    report.check(width == ASPECT * height,
+                 "outline %.3f x %.3f um, aspect %.4f (want exactly %d:1 to the database unit)"
+                 % (width / design.units, height / design.units, width / height, ASPECT))
 
 
 def check_layers(report, settings):
@@ -381,6 +392,7 @@ def main():
     floorplan = Def(arguments.floorplan)
     check_utilization(report, floorplan, sizes, core)
     placed = Def(arguments.placed)
+    check_outline(report, placed)
     roles = check_macros(report, placed, sizes, settings, core)
     check_keepouts(report, placed, roles, settings)
     check_pins(report, placed, roles)

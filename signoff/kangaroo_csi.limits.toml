@@ -65,3 +65,10 @@ against = "mean"
 [[goal]]
 figure = "bench_report_cycles"
 max = 24000
+
+# Outline at the 53% starting utilization, fixed at RTL freeze: the 4:1 die
+# that holds the frozen netlist's cells and memories at 52.5% to 53.5%.
+[[goal]]
+figure = "die_area_um2"
+min = 43000
+max = 44000

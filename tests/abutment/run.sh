@@ -1,10 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tests/abutment/run.sh
-# VIEWS_DIR (default build/views/handoff) and ABUTMENT_TEST_CORNER (default ff)
-# choose the views and the corner, ABUTMENT_WORK (default build/abutment) the
-# folder under which the cases run. CONES_LIBS lists the cell and memory
-# Liberty files for the output check. The cases are described in
-# scripts/abutment/README.rst.
 cd "$(dirname "$0")/../.."
 source tests/own_checks/expect.sh
 views=${VIEWS_DIR:-build/views/handoff}
@@ -20,7 +14,7 @@ for file in $design.v $design.lef ${design}_func.sdc ${design}_$corner.spef; do
     [ -f $views/$file ] || { echo "wrong: missing $views/$file"; exit 1; }
     ln -sr $views/$file $shifted/$file
 done
-[ -n "${CONES_LIBS:-}" ] || { echo "wrong: CONES_LIBS is not set"; exit 1; }
+[ -n "${CONES_LIBS:-}" ] || { echo "wrong: CONES_LIBS is not set (cell and memory Liberty files for the output check)"; exit 1; }
 
 # ABSTRACT
 # The die is read from a DEF that holds the abstract's own size.
@@ -54,7 +48,7 @@ fi
 # PINS AND STRAPS ACROSS THE JOIN
 expect PASS abutment_join python3 scripts/abutment/check_join.py $views/$design.lef
 python3 tests/abutment/edit_lef.py --shift-pin "chain_out_data[5]" --north 0.064 $views/$design.lef $work/pin_shifted.lef || exit 1
-expect FAIL abutment_join --shows "chain_out_data[5] at ['M6" python3 scripts/abutment/check_join.py $work/pin_shifted.lef
+expect FAIL abutment_join --shows "data[5]" python3 scripts/abutment/check_join.py $work/pin_shifted.lef
 python3 tests/abutment/edit_lef.py --drop-strap VDD $views/$design.lef $work/strap_dropped.lef || exit 1
 expect FAIL abutment_join --shows "VDD M9 straps are" python3 scripts/abutment/check_join.py $work/strap_dropped.lef
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Breaks one rule at a time in copies of the built floorplan and placement and
-# expects the floorplan check to fail on exactly that rule.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -34,3 +32,7 @@ expect_failure open_mouth "pair 0 channel mouth" flow/config.mk "$work/open_mout
 # Signals allowed onto M8.
 sed -E 's/^(export MAX_ROUTING_LAYER *=).*/\1 M8/' flow/config.mk > "$work/config.mk"
 expect_failure signal_layers "signal routing" "$work/config.mk" "$placed"
+
+# The earlier outline of 410.4 x 105.84 um, 3.88:1.
+sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 410400 105840 ) ;/' "$placed" > "$work/narrow.def"
+expect_failure narrow_outline "want exactly 4:1" flow/config.mk "$work/narrow.def"
