@@ -1,7 +1,3 @@
-# The chain's west bank (the flops behind chain_in_*) with the ingest copy that
-# it feeds, and the east bank (the flops ahead of chain_out_*), are held in
-# columns against their edges over the southern half, where the chain pins
-# are. The regions are inclusive, so other cells may share the columns.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -67,5 +63,10 @@ foreach flop [chain_flops [lmap flop $west {[$flop findITerm QN] getNet}] forwar
     }
 }
 
+# CHAIN COLUMNS
+# The west bank (the flops behind chain_in_*) with the ingest copy that it
+# feeds, and the east bank (the flops ahead of chain_out_*), are held against
+# their edges over the southern half, where the chain pins are. The regions
+# are inclusive, so other cells may share the columns.
 chain_column $block chain_west [$core xMin] [expr {[$core xMin] + $width}] [$core yMin] $top [concat $west $copy]
 chain_column $block chain_east [expr {[$core xMax] - $width}] [$core xMax] [$core yMin] $top $east

@@ -1,6 +1,3 @@
-# Copies the top cell's pin shapes onto the drawn datatype of their layer.
-# The merged GDS carries block pins on the pin datatype only, which the DRC
-# deck and an abutting block's wires do not see as metal.
 import pya
 
 layout = pya.Layout()
@@ -9,6 +6,9 @@ top = layout.top_cell()
 pin_datatype = int(globals().get("pin_datatype", "251"))
 drawn_datatype = int(globals().get("drawn_datatype", "0"))
 
+# Pin shapes of the top cell are copied onto the drawn datatype of their
+# layer. The merged GDS carries them on the pin datatype only, which the DRC
+# deck and an abutting block's wires do not see as metal.
 copied = 0
 for index in list(layout.layer_indexes()):
     info = layout.get_info(index)

@@ -1,40 +1,7 @@
-"""Bit-exact reference model of kangaroo-csi (doc/specification.rst).
-
-Integer arithmetic only (Python ints).  A complex number is a tuple
-``(re, im)`` of ints.  Every function is named after the step of the
-specification it models, so the RTL unit tests can call it directly:
-
-======================  ==================================================
-step                    functions
-======================  ==================================================
-numeric formats         rnd, sat16, sat32, sat_acc, cacc_conj_mul
-twiddles                C, S, twiddle
-delay stage             delay_stage
-Doppler stage           doppler_stage, antenna_power
-atom power              antenna_powers, port_powers
-selection               atom_key, port_best, choose_port
-atom generation         atom_entry, generate_atom
-MGS                     mgs_projection, mgs_iteration, norm, rsq_table,
-                        rsqrt, normalize
-residual                residual_coefficient, residual_update
-back-substitution       back_substitute
-co-phasing, quantize    strongest_atom, co_phase, normalize_z,
-                        amplitude_code, phase_index, quantize
-report                  header_beat, atom_beat, report_beats
-memory layouts          unpack_word, pack_word, atom_memory_words,
-                        coefficient_word
-packet engine           run_engine (a whole good packet -> atoms)
-ingest                  ingest (chain words -> good packets, counts)
-======================  ==================================================
-
-Results do not depend on the lane count N; only the engine's timing does,
-and the model has no timing except the set-occupancy model in ``ingest``.
-"""
-
 from dataclasses import dataclass, field
 from typing import List, Optional, Sequence, Tuple
 
-Cx = Tuple[int, int]
+Cx = Tuple[int, int]  # (re, im)
 
 NUM_ANT = 4      # antennas
 NUM_T = 4        # CSI-RS instances
@@ -756,6 +723,9 @@ def engine_latency_fixed(R: int):
 def ingest(words: Sequence, instance_id: int, latency=None, start_cfg: Optional[Config] = None,
            reset_cycles: Sequence[int] = ()) -> IngestResult:
     """Apply the configuration and packet rules to chain words.
+
+    Set occupancy is the only timing in the model. The results do not depend
+    on the lane count N, which changes only the engine's latency.
 
     words       one entry per cycle: ChainWord, (valid, last, tag, data) or
                 the 70-bit integer of words.hex

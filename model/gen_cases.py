@@ -1,33 +1,4 @@
 #!/usr/bin/env python3
-"""Generate the bench's test cases into tests/cases/<case>/.
-
-    python3 model/gen_cases.py [--out tests/cases] [--only CASE ...]
-                               [--latency-max 22528] [--latency-min 12000]
-
-Deterministic: every case has its own fixed seed.  Each case directory gets
-words.hex (chain input, one line per cycle), reports.hex (expected report
-beats), meta.txt ("key value" lines) and README.txt (what the case is, and
-its timing assumptions).  See tests/cases/README.rst for the formats.
-
-Set occupancy (which packet finds no free set) depends on the engine's
-timing.  The model (csi_model.ingest) lets the engine take the good packets
-in completion order and keep a packet's set for E cycles from the later of
-its last word and the previous release.  Every case is built so that its
-outcome is the same for every E in a stated window, and the generator checks
-that by sweeping E over the window (check_timing_invariance):
-
-* workload and stall (P = 16, K = 8): E from --latency-min (12,000) to
-  --latency-max (22,528, the specification's bound at N = 4);
-* workload_n2: E from 6,144 (the full pass alone at N = 8) to 40,960 (the
-  bound at N = 2), so that it suits every N;
-* the other cases: E from P x 384 (the full pass alone at N = 8) to
-  (P + K + 1) x 768 + K x 512 (the schedule of the specification at N = 4,
-  overhead budget included, plus one more overhead budget).  small_n, r1,
-  r2, r12, enable_between, cophase and small_signal do not depend on
-  timing at all and suit every N;
-  cfg_change, lengths and reset assume N = 4 (or a faster engine).
-"""
-
 import argparse
 import functools
 import math
@@ -43,8 +14,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 DEFAULT_OUT = os.path.join(os.path.dirname(HERE), "tests", "cases")
 
 LAT_MIN = 12000
-LAT_MAX = 22528
-LAT_MIN_N2 = 16 * 384
+LAT_MAX = 22528  # 49,152/N + 8 x (3,072/N + 512) at N = 4
+LAT_MIN_N2 = 16 * 384  # full pass alone at N = 8
 LAT_MAX_N2 = 40960  # 49,152/N + 8 x (3,072/N + 512) at N = 2
 MARGIN = 64        # idle cycles added beyond the latest possible release
 
@@ -848,11 +819,13 @@ def write_case(outdir, case: Case):
 
 
 def main(argv=None):
-    ap = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    ap = argparse.ArgumentParser(description="Write the bench's test cases, one folder each.")
     ap.add_argument("--out", default=DEFAULT_OUT)
-    ap.add_argument("--only", nargs="*")
-    ap.add_argument("--latency-min", type=int, default=LAT_MIN)
-    ap.add_argument("--latency-max", type=int, default=LAT_MAX)
+    ap.add_argument("--only", nargs="*", metavar="CASE")
+    ap.add_argument("--latency-min", type=int, default=LAT_MIN,
+                    help="shortest engine latency of workload and stall, in cycles")
+    ap.add_argument("--latency-max", type=int, default=LAT_MAX,
+                    help="longest engine latency of workload and stall, in cycles")
     args = ap.parse_args(argv)
     total = 0
     for name, fn in all_cases(args.latency_min, args.latency_max):

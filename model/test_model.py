@@ -1,11 +1,3 @@
-"""Tests of the reference model (run: python3 -m pytest model/).
-
-Unit checks of every step on hand-computed values, a randomized check of the
-coefficients against a floating-point least-squares fit, the directed cases
-R1, R2, R12, the co-phasing cases, the all-zero packet and the small-signal
-case, the ingest rules, and a check that the generated case files are current.
-"""
-
 import math
 import os
 import random

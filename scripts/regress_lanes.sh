@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Bench runs that hold at every lane count, on the design built at N = 2 and 8.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

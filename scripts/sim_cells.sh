@@ -1,9 +1,4 @@
 #!/usr/bin/env bash
-# Usage: scripts/sim_cells.sh OUTDIR
-# Writes OUTDIR/cells.f, the kit's cell models for a gate-level simulation.
-# The kit ships RVT models only. The LVT and SLVT cells have the same
-# function, so OUTDIR gets run-time copies with the flavour suffix changed and
-# the primitives, which the RVT files already define, left out.
 set -euo pipefail
 
 out=${1:?usage: scripts/sim_cells.sh OUTDIR}
@@ -17,6 +12,9 @@ if [ -z "$models" ]; then
     exit 1
 fi
 
+# The kit ships RVT models only. The LVT and SLVT cells have the same
+# function, so they get run-time copies with the flavour suffix changed and
+# the primitives, which the RVT files already define, left out.
 : > "$out/cells.f"
 for model in $models; do
     echo "-v $model" >> "$out/cells.f"

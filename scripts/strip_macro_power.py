@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Write a copy of a memory Liberty file without internal or leakage power.
-
-Power and IR analysis count each memory at a fixed figure per instance, so the
-energy tables of the abstract view must not be counted a second time.
-"""
 import re
 import sys
 
@@ -34,6 +29,9 @@ def strip_groups(text, name):
 def main():
     source, target = sys.argv[1], sys.argv[2]
     text = open(source).read()
+    # Power and IR analysis count each memory at a fixed figure per instance,
+    # so the energy tables of the abstract view are removed to avoid counting
+    # them twice.
     before = text.count("internal_power")
     text = strip_groups(text, "internal_power")
     text = re.sub(r"^\s*cell_leakage_power\s*:[^;]*;\s*$", "", text, flags=re.M)

@@ -1,10 +1,4 @@
 #!/usr/bin/env bash
-# Usage: scripts/abutment/check.sh VIEWS_DIR [CORNER...]
-# VIEWS_DIR holds the hand-off views: kangaroo_csi.v, kangaroo_csi_func.sdc
-# and, for each corner (ss, tt, ff), kangaroo_csi_CORNER.lib and
-# kangaroo_csi_CORNER.spef. Each corner prints two CHECK lines. The timer is
-# ABUTMENT_TIMER (default tools/timer.sh), the work folder ABUTMENT_WORK
-# (default build/abutment).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -46,7 +40,7 @@ for corner in $corners; do
         [ -f "$file" ] || missing="$missing $file"
     done
     if [ -n "$missing" ]; then
-        fail "$corner" "missing$missing"
+        fail "$corner" "missing$missing (usage: scripts/abutment/check.sh VIEWS_DIR [CORNER...])"
         continue
     fi
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Removes one inverter from a copy of the placed netlist and expects the
-# equivalence check to fail on the copy.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

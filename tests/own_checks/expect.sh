@@ -1,8 +1,8 @@
-# Sourced by each case's run.sh. expect VERDICT NAME [--shows TEXT] COMMAND...
-# runs the command and requires its exit status and its CHECK line to give
-# VERDICT, and its output to contain TEXT where given.
 status=0
 
+# expect VERDICT NAME [--shows TEXT] COMMAND...
+# The exit status and the CHECK line must both give VERDICT, and the output
+# must contain TEXT where given.
 expect() {
     local verdict=$1 name=$2 shows=""
     shift 2
