@@ -1,8 +1,4 @@
 # CLOCK TREE, ROUTING, FINISHING AND ECO
-# The OpenROAD flow scripts run the stages from the placed design on with
-# laypnr. Each stage's database is also written out as DEF, which OpenROAD,
-# KLayout and the sign-off command read.
-
 .PHONY: cts route final picture-final eco
 
 CTS_STAGES   = 4_1_cts

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Runs every bench run of design.json in the four-state simulator (poppy),
-# from the project root. Usage: tools/bench_sim.sh [SEED]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,13 +1,11 @@
 #!/usr/bin/env python3
-"""Copy a flat netlist with some output ports of its top turned into wires."""
-
 import argparse
 import re
 import sys
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Copy a flat netlist with some output ports of its top turned into wires.")
     parser.add_argument("netlist")
     parser.add_argument("copy")
     parser.add_argument("--top", required=True)

@@ -1,9 +1,4 @@
 # EQUIVALENCE
-# eqcheck proves the netlist of the placed design, written by laypnr, equal to
-# the RTL. The memories are black boxes compared at their pins. The check
-# holds scan_en and test_mode at 0, and leaves scan_out out of both designs,
-# because the RTL ties it low and the stitched chains drive it.
-
 EQCHECK      ?= eqcheck
 EQ_THREADS   ?= 4
 EQ_BUDGET_S  ?= 900
@@ -14,11 +9,14 @@ EQ_CANDIDATE ?= $(EQ_PLACED)
 EQ_RUN       ?= $(EQ_DIR)/run
 EQ_STAGES     = $(SYNTH_DIR)/stages
 
+# scan_en and test_mode are held at 0. scan_out is left out of both designs,
+# because the RTL ties it low and the stitched chains drive it.
 EQ_CLOCKS          = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 EQ_CONSTANTS       = scan_en=0 test_mode=0
 EQ_REMOVED_OUTPUTS = scan_out
 EQ_LIBS            = $(call orfs_value,LIB_FILES)
 
+# The memories are black boxes, compared at their pins.
 $(EQ_REFERENCE): $(RTL_FILES) design.json tools/eqcheck.mk flow/config.mk
 	mkdir -p $(@D)
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) \

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Usage: eqcheck_run.sh RUN_DIR REFERENCE NETLIST STAGES, with the EQ_*
-# settings of tools/eqcheck.mk in the environment
 set -euo pipefail
 
+: "${4:?usage: tools/eqcheck_run.sh RUN_DIR REFERENCE NETLIST STAGES, with the EQ_* settings of tools/eqcheck.mk in the environment}"
 run=$(realpath -m "$1")
 reference=$(realpath "$2")
 netlist=$(realpath "$3")

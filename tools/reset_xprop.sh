@@ -1,8 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tools/reset_xprop.sh rtl [FILE...]
-#        tools/reset_xprop.sh netlist NETLIST
-# Four-state reset simulation in poppy. The RTL files default to those of
-# design.json. A netlist runs with the kit's cell models and no timing.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

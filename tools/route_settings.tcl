@@ -1,8 +1,3 @@
-# Flow hook before global routing (PRE_GLOBAL_ROUTE_TCL, given by
-# tools/backend.mk). laypnr keeps the trunk's branch runs, the nets that the
-# root and branch buffers drive, on M6 and M7 by set_net_routing, as the
-# clock plan draws them. The taps' nets to their group heads are left to the
-# router.
 set branch_nets {}
 foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
@@ -13,5 +8,9 @@ foreach net [[ord::get_db_block] getNets] {
 if {![llength $branch_nets]} {
     utl::error FLW 970 "No clock trunk branch nets found."
 }
+
+# The trunk's branch runs, the nets that the root and branch buffers drive,
+# stay on M6 and M7 as the clock plan draws them. The taps' nets to their
+# group heads are left to the router.
 set_net_routing -layers M6-M7 [get_nets $branch_nets]
 utl::info FLW 971 "[llength $branch_nets] clock trunk nets kept on M6 and M7."

@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tools/scan_shift.sh NETLIST [WORK_DIR]
-# Scan shift simulation of the stitched netlist in poppy, four-state, with
-# the kit's cell models and no timing.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,7 +10,7 @@ fail() {
     exit 1
 }
 
-[ -f "$netlist" ] || fail "missing netlist ${netlist:-(none)}"
+[ -f "$netlist" ] || fail "missing netlist ${netlist:-(none)} (usage: tools/scan_shift.sh NETLIST [WORK_DIR])"
 mkdir -p "$work"
 
 python3 scripts/scan_chains.py "$netlist" --plusargs "$work/chains.args" > "$work/chains.txt" \

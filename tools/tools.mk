@@ -1,8 +1,4 @@
 # SYNTHESIS, PLACE AND ROUTE
-# gatesyn builds the netlist from tools/synth.tcl. The OpenROAD flow scripts
-# take it from there with laypnr in place of openroad. The stage databases of
-# laypnr are its own, so every stage is also written out as DEF.
-
 FLOW_HOME   ?= /opt/orfs/flow
 GATESYN     ?= gatesyn
 LAYPNR      ?= /usr/local/bin/laypnr
@@ -30,6 +26,8 @@ orfs_value = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES     = 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
+# The stage databases of laypnr are its own, so every stage is also written
+# out as DEF.
 define write_defs
 	mkdir -p $(FLOW_DEFS)
 	for stage in $(1); do \

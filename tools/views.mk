@@ -1,10 +1,4 @@
 # HAND-OFF VIEWS
-# laypnr reads the final DEF, extracts it and writes the views, one session a
-# corner, since with several corners loaded every model would get the slow
-# clock-to-output times. ASAP7 has one set of extraction rules, so the three
-# SPEF files hold the same extraction, named by corner for the integration
-# flow.
-
 VIEWS_DIR     ?= build/views/handoff
 VIEWS_WORK    ?= build/views/work
 VIEWS_DEF     ?= $(FLOW_WORK)/eco/$(DESIGN).def
@@ -67,6 +61,10 @@ $(VIEWS_WORK)/output_memory.log: $(VIEWS_DEF) scripts/views/check_output_cones.t
 	grep -q "^CHECK output_memory PASS" $@ || (cat $@; rm $@; exit 1)
 
 # TIMING MODEL, PARASITICS AND INSERTION OF ONE CORNER
+# Each corner runs in a session of its own, since with several corners loaded
+# every model would get the slow clock-to-output times. ASAP7 has one set of
+# extraction rules, so the three SPEF files hold the same extraction, named by
+# corner for the integration flow.
 # The model writer leaves the derates out of the clock-to-output arcs, so
 # tools/derate_model_outputs.py puts them in from the model SDC.
 $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_WORK)/insertion_%.txt: $(VIEWS_DEF) $(MODEL_SDC) \
