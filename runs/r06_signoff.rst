@@ -27,8 +27,9 @@ Flow figures of the final layout::
     [INFO FLW-0960] Routed design: setup 24.7 ps (TNS 0.0) at SS, hold 12.5 ps
     (TNS 0.0) at FF and 34.6 ps at SS, 0 slew, 0 capacitance, 0 fanout violations.
     [INFO FLW-0961] ECO: nothing to repair.
-    [INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 0 edges short of tracks.
-    [INFO DRT-0199]   Number of violations = 0.
+
+Global routing ended with 3 tracks of overflow on 3 gcell edges, and
+detailed routing with no violation.
 
 Own checks on the same layout (``make own-checks``)::
 
