@@ -6,7 +6,10 @@ The plan was reviewed before design work against the requirements, by
 readings that worked concrete cases through it. A second reading of the plan
 added the cases S1 and S2. Every case below held for the plan as it then
 stood, and each was fixed in the specification before the RTL was written,
-except where the table says otherwise. A test or run is named only if it
+except where the table says otherwise. The first full pass to GDS was then
+read against the requirements as a hand-off, which gave the cases F1 to F8
+in the second table; their fixes changed the floorplan, the constraints and
+the views, not the RTL. A test or run is named only if it
 exists in this repository and passes; the others are listed as open.
 
 Model tests are in ``model/test_model.py`` and run with pytest. Bench runs
@@ -155,3 +158,80 @@ are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
        integration rule). The instance cannot detect a violation.
      - model ``test_ingest_config_mid_packet_and_between``; bench runs
        ``enable_between`` and ``cfg_change``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The die of 410.4 x 105.84 um was 3.88:1. A 4:1 slot of that width is
+       102.6 um tall, so the macro overlapped the packer's row by 3.2 um.
+     - high
+     - A die of 418.08 x 104.52 um, exactly 4:1, 39 pitches of a 10.72 um
+       M8/M9 mesh, at 52.76% starting utilization (specification, floorplan
+       section). The floorplan check tests the aspect.
+     - ``tests/check_floorplan`` (fails on the 3.88:1 outline); run r08
+   * - F2
+     - The README quoted figures from two runs, and the last bench run never
+       went through a whole sign-off.
+     - medium
+     - One recorded whole run on the release layout, and the README quotes
+       that run's figures.
+     - runs r08 (recorded) and r09 (clean checkout, record check)
+   * - F3
+     - The hand-off SDC covered one mode, named an internal register pin as
+       the reference of every port delay, kept a driver on ``clk`` and the
+       derates that the models already carry.
+     - medium
+     - ``make views`` writes a functional and a shift SDC with budgets at the
+       ``clk`` pin, no driver on ``clk`` and the derate rule stated once. A
+       check shows that no path to an output passes a memory.
+     - ``make abutment`` (reads the hand-off SDC); ``tests/abutment``
+       (internal pin refused, memory-to-output netlist fails)
+   * - F4
+     - ``scan_en`` was held by case analysis in both modes, so its tree to
+       about 19,700 scan enables was never timed on the extracted layout.
+     - medium
+     - Shift mode holds only ``test_mode`` and times ``scan_en`` as an input
+       at 100 MHz. The floorplan check sees that ``scan_en`` is buffered.
+     - run r08, shift mode (``scan_en`` paths among the timed endpoints,
+       worst setup 6.58 ns at SS)
+   * - F5
+     - Physical abutment was claimed but never checked, the strap offset was
+       stated two ways, and the IR feed points were typed in.
+     - medium
+     - ``make abutment`` compares pin shapes and strap positions across the
+       join. The feed points are read from the final DEF's M9 straps. The
+       notes give the offsets of the grid script.
+     - ``tests/abutment`` (shifted pin and dropped strap fail);
+       ``tests/own_checks/bump_sources``
+   * - F6
+     - Figures that rest on typical-only memory views, assumed memory power
+       and assumed bumps were not marked as estimates, and the skew left out
+       the memory clock pins.
+     - medium
+     - The README, specification, integration notes and release notes mark
+       them. The clock check counts every sink, and the memory pins' slack
+       is reported on its own.
+     - ``tests/own_checks/clock`` and ``memory_pins``; runs r07 and r08
+   * - F7
+     - The outline grew from the plan's 312 x 78 um with no review entry,
+       and the grid's strap sizes were stock values.
+     - low
+     - This entry, and strap sizes derived in the specification from the
+       macro's 1.5% share of the drop budget and the tracks they take.
+     - run r07 (IR 1.00% on VDD, 1.02% on VSS; 6 gcell edges of overflow)
+   * - F8
+     - The latency at N = 2 was not measured; some files opened with
+       summaries; a run record quoted the router's messages; the README's
+       synthesized cell count differed from the sign-off record's.
+     - low
+     - Bench run ``workload_n2``, spaced for N = 2; the openings and the
+       record edited; the README quotes the sign-off record.
+     - ``scripts/regress_lanes.sh`` (latency 35,771 against 40,960 at N = 2)
+

@@ -4,39 +4,209 @@ Integration notes
 
 kangaroo_csi is delivered as a hard macro for the modem's CSI reporting
 path. Four instances are abutted end to end between the channel estimator
-(south) and the uplink control packer (north). This page lists what the
-integrator must provide and what the macro assumes of its neighbours. The
-port behaviour itself is in the interface document.
+(south) and the uplink control packer (north). The port behaviour itself is
+in the interface document. Figures on this page come from the release run
+named in the release notes unless a run is given.
 
-Placement and abutment
-======================
+Hand-off views
+==============
 
-* The macro is a 4:1 rectangle (410.4 x 105.84 um in the current layout),
-  placed R0 so that the chain flows west to east, the report pins face the
-  packer in the north and the clock pin faces the channel estimator in the
-  south. Instances are abutted on their short edges with no gap.
-* The chain outputs on the east edge sit on the same layer and at the same
-  offset as the matching inputs on the west edge, so the east pins of one
-  instance meet the west pins of the next without top-level routing.
-* The die width is a whole number of M9 strap pitches (10.8 um) with the
-  straps half a pitch in from each short edge, so the M8 and M9 power pattern
-  continues across an abutment.
-* Signals use M1 to M7 inside the macro; M8 and M9 carry power only.
+``make views`` writes the views from the final layout into
+``build/views/handoff/``:
 
-Clock and reset
-===============
+.. list-table::
+   :header-rows: 1
 
-* ``clk`` enters at the south-edge centre. The chain port registers are
-  balanced to within 30 ps of the macro's mean clock arrival at every corner,
-  so abutted instances need no skew budget between them if they receive
-  ``clk`` with equal latency at their pins.
-* ``rst_n`` is asynchronous and synchronized inside. It must stay low for at
-  least 8 cycles with ``clk`` running. The report stream shares ``rst_n`` with
-  the uplink control packer's input, as AXI4-Stream expects of ARESETn: a
-  report cut by a reset is followed by a header (bit 31 set), which the
-  packer must use to drop the partial packet.
-* ``test_mode`` and ``scan_en`` are held low in functional operation. In scan
-  shift mode (100 MHz) ``test_mode`` bypasses the reset synchronizer.
+   * - File
+     - Contents
+   * - ``kangaroo_csi.lef``
+     - abstract: 418.08 x 104.52 um, every signal pin on its edge and layer,
+       VDD and VSS pins on M8 and M9, obstructions over M1 to M7
+   * - ``kangaroo_csi_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models at SS (0.63 V, 100 C), TT and FF, functional mode,
+       each written in a session of its own with no driver on ``clk``
+   * - ``kangaroo_csi.v``
+     - final netlist without fill, tap and decap cells (tie cells kept)
+   * - ``kangaroo_csi_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - extracted parasitics; the kit has one set of extraction rules, so the
+       three files hold the same extraction
+   * - ``kangaroo_csi.gds``
+     - the merged layout, pins on their drawn datatype
+   * - ``kangaroo_csi_func.sdc``, ``kangaroo_csi_shift.sdc``
+     - constraints of each mode for timing the macro at the top, with the
+       port budgets counted from the ``clk`` pin
+
+The views are built, not committed. ``make abutment`` reads them and checks
+two abutted instances (see below).
+
+Derates. The Liberty models carry the macro's on-chip variation inside their
+arcs: 0.95 early and 1.05 late on cells and wires, and 0.90 and 1.10 on the
+memories, whose views are typical only. A top must not derate the macro's
+arcs again; its own derates apply to its own cells and wires. The derated
+clock-to-output arcs are exact only because no path to an output passes a
+memory, which ``make views`` checks. The hand-off SDCs state the same rule
+and carry no derate.
+
+Outline and abutment
+====================
+
+* The macro is 418.08 x 104.52 um, exactly 4:1 (43,698 um2). It is placed
+  R0, so that the chain flows west to east, the report pins face the packer
+  in the north and the clock pin faces the channel estimator in the south.
+  Instances abut on their short edges with no gap, so four of them take
+  1,672.32 x 104.52 um.
+* Each chain output on the east edge has the layer (M4 or M6), offset and
+  width of the matching input on the west edge, so the pins of one instance
+  meet those of the next without top-level routing.
+* Signals use M1 to M7 inside the macro. M8 and M9 carry VDD and VSS only:
+  1.6 um straps at a 10.72 um pitch, 39 pitches across the die. The M9
+  straps run north-south, with the first VSS strap centred 2.68 um and the
+  first VDD strap 8.04 um in from the west edge, so the pattern continues
+  at its pitch across an abutment. The M8 straps run east-west to both short
+  edges (VDD centred at 94.34 um, VSS at 99.70 um, and every 10.72 um below)
+  and meet the neighbour's straps at the join.
+* ``make abutment`` places two instances side by side from the LEF and
+  checks that every east-edge chain pin meets its west-edge partner in
+  layer, offset and width, and that the M8 and M9 straps keep their pitch
+  across the join. It then times the 70 chain paths across the join.
+
+Port budgets
+============
+
+The macro was closed with budgets that count from the mean clock arrival at
+its registers. The hand-off SDCs count them from the ``clk`` pin instead: a
+budget is moved by the insertion delay of the corner at which it is tightest
+for the top, so one file holds at SS, TT and FF. Drivers are BUFx4_ASAP7_75t_R
+on every input but ``clk``. Loads are 4 fF, and 10 fF on the report outputs.
+
+.. list-table:: Functional mode, 1.0 GHz (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Block budget, max / min
+     - At the clk pin, max / min
+   * - ``chain_in_*`` (input)
+     - 350 / 0
+     - 509 / 259
+   * - ``chain_out_*`` (output)
+     - 350 / 0
+     - 91 / -159
+   * - ``rpt_tready`` (input)
+     - 450 / 0
+     - 609 / 259
+   * - ``rpt_tdata``, ``rpt_tvalid``, ``rpt_tlast`` (output)
+     - 450 / 0
+     - 191 / -159
+   * - ``instance_id``, ``test_mode``, ``scan_en``, ``scan_in`` (input)
+     - 500 / 0
+     - 659 / 259
+   * - ``scan_out`` (output)
+     - 500 / 0
+     - 241 / -159
+   * - ``rst_n`` (input)
+     - 500 to the synchronizer, no hold check
+     - the same, latency ignored
+
+.. list-table:: Shift mode, 100 MHz, ``test_mode`` at 1 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Block budget, max / min
+     - At the clk pin, max / min
+   * - every input, ``scan_en`` included
+     - 3,000 / 0
+     - 3,159 / 259
+   * - every output
+     - 3,000 / 0
+     - 2,741 / -159
+
+In shift mode ``scan_en`` is timed as an ordinary input, so its buffer tree
+to every scan enable and clock-gate test enable is signed off. The Liberty
+models are of the functional mode; the shift SDC serves a top that times
+the macro from its netlist and SPEF.
+
+Clock
+=====
+
+``clk`` enters at the centre of the south edge. The top must balance its
+own clock tree against the macro's insertion delay at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean register arrival (ps)
+     - Clock tree arcs in the model, min to max (ps)
+   * - SS
+     - 258.1
+     - 239.0 to 286.4
+   * - TT
+     - 194.6
+     - 180.4 to 215.5
+   * - FF
+     - 159.7
+     - 147.3 to 176.8
+
+The arcs are at a sharp clock edge at the pin and grow with its slew. The
+chain port registers lie within 30 ps of the mean arrival at every corner,
+so abutted instances need no skew budget between them as long as they
+receive ``clk`` with equal latency at their pins.
+
+Reset
+=====
+
+``rst_n`` is asynchronous and synchronized inside. It must stay low for at
+least 8 cycles with ``clk`` running; the internal reset then lasts at least
+8 cycles. The report stream shares ``rst_n`` with the uplink control
+packer's input, as AXI4-Stream expects of ARESETn. A report cut by a reset
+is followed by a header (bit 31 set), which the packer must use to drop the
+partial packet. The behaviour cycle by cycle is in the interface document.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - chains
+     - 8, from ``scan_in[i]`` to ``scan_out[i]``
+   * - length
+     - 2,468 flops each (19,744 in all)
+   * - shift clock
+     - ``clk`` at 100 MHz, ``test_mode`` and ``scan_en`` at 1
+   * - clock gates
+     - open while ``scan_en`` is 1
+   * - reset
+     - ``rst_n`` bypasses the synchronizer while ``test_mode`` is 1
+
+The scan flops have only an inverted output, so a chain may invert the
+shifted data; the scan shift check flushes a pseudo-random pattern through
+every chain of the final netlist. ``test_mode`` and ``scan_en`` are held low
+in functional operation.
+
+Supplies and IR drop
+====================
+
+VDD and VSS are reached on the M8 and M9 straps above. The static drop was
+analysed with each rail fed at an assumed bump array: 16 um pads 50 um apart
+in two rows centred on the die, the VSS array 25 um east of the VDD array,
+each pad feeding the M9 straps of its rail under it. The macro takes 1.5%
+of the 3% that the hierarchy may drop on each rail, and the modem's grid and
+bumps must keep to the other 1.5%. The macro's own drop is given in the
+release notes for each rail.
+
+Estimates
+=========
+
+These figures rest on models that are not final, and are estimates:
+
+* every timing figure that involves a memory pin, because the memories'
+  timing views are typical only (derated by 10% in both directions);
+* power and IR drop, because each memory is counted at the assumed 3 mW
+  (256 x 64) or 2 mW (128 x 64) at full activity;
+* IR drop also because of the assumed bump array above.
 
 Configuration rules
 ===================
@@ -50,47 +220,3 @@ Configuration rules
 * Measurements must be scaled so that a port's energy over its 32 entries
   stays below 4 in Q1.15 units per antenna (a single path below about 0.354
   of full scale); louder ports are reported with clipped coefficients.
-
-Timing budgets at the ports
-===========================
-
-All budgets count from the mean clock arrival at the macro's registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Input delay (ps)
-     - Output delay (ps)
-     - Driver and load
-   * - ``chain_in_*``, ``chain_out_*``
-     - 350
-     - 350
-     - BUFx4_ASAP7_75t_R, 4 fF
-   * - ``rpt_*``
-     - 450
-     - 450
-     - BUFx4_ASAP7_75t_R, 10 fF
-   * - other ports, functional mode
-     - 500
-     - 500
-     - BUFx4_ASAP7_75t_R, 4 fF
-   * - every port, shift mode (10 ns clock)
-     - 3,000
-     - 3,000
-     - BUFx4_ASAP7_75t_R, 4 fF
-
-Hand-off views
-==============
-
-``make views`` writes the LEF abstract, Liberty models at SS, TT and FF, the
-final netlist, the SPEF per corner, the SDC and the GDS from the final layout
-into ``build/views/handoff/``. The Liberty models are written one corner per
-session from constraints without the driving cells, so their arcs do not
-include the port driver.
-
-The models carry the macro's 5% on-chip variation inside their arcs (setup,
-hold and clock-to-output alike). A top must therefore not derate the
-macro's own arcs again; its derates apply to its own cells and wires. With
-this, ``make abutment`` times the chain paths of two abutted instances from
-the models within 1 ps of flat timing at every corner.

@@ -76,6 +76,10 @@ twice the estimate, because the update unit (MGS with its R factor, working
 vector and two complex multiply-accumulate units, about 24,000 cells), the
 four residual slices (about 5,000 each) and the report formatter (about 8,000)
 were larger than planned. Nothing was padded or removed to move the count.
+The planned size is therefore corrected to the measured one: 100,000 cells
+after synthesis at N = 4, which is the size that the sign-off limits hold
+the synthesized netlist to. The requirements' estimate of about 50,000
+placed cells is not met, and the README gives both figures.
 
 Ports
 =====
