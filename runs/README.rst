@@ -76,6 +76,15 @@ report.
      - 0
      - 23,754
      - `r06_signoff.rst`_
+   * - r07
+     - 4:1 outline, routed, filled, ECO; sign-off layout and timing groups
+     - +23.8
+     - 0
+     - +4.6 (FF)
+     - 6 edges
+     - 0
+     - 23,604
+     - `r07_outline_4to1.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -83,3 +92,4 @@ report.
 .. _r04_routed_final.rst: r04_routed_final.rst
 .. _r05_first_signoff.rst: r05_first_signoff.rst
 .. _r06_signoff.rst: r06_signoff.rst
+.. _r07_outline_4to1.rst: r07_outline_4to1.rst

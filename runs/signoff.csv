@@ -2,16 +2,16 @@ name,figure,value
 kangaroo_csi,bench_cycles,74685
 kangaroo_csi,bench_latency_cycles,18340
 kangaroo_csi,bench_report_cycles,18483
-kangaroo_csi,cell_area_um2,17242.8
-kangaroo_csi,core_area_um2,42546.8
-kangaroo_csi,die_area_um2,43436.7
+kangaroo_csi,cell_area_um2,17264.2
+kangaroo_csi,core_area_um2,42447.6
+kangaroo_csi,die_area_um2,43697.7
 kangaroo_csi,excepted_endpoints,4
-kangaroo_csi,exceptions,6
-kangaroo_csi,hold_slack_ns,0.006237
+kangaroo_csi,exceptions,5
+kangaroo_csi,hold_slack_ns,0.004648
 kangaroo_csi,max_delays_ns,0.5
 kangaroo_csi,period_ns,1
-kangaroo_csi,power_mw,57.7876
-kangaroo_csi,setup_slack_ns,0.030995
+kangaroo_csi,power_mw,57.5368
+kangaroo_csi,setup_slack_ns,0.023808
 kangaroo_csi,synth_cells,102733
-kangaroo_csi,timed_endpoints,80825
-kangaroo_csi,wire_length_um,655347
+kangaroo_csi,timed_endpoints,100680
+kangaroo_csi,wire_length_um,654623
