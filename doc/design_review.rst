@@ -51,8 +51,8 @@ are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
      - Every clock gate's enable is ORed with the unit's reset; the minimum
        reset length counts the gate latch.
      - bench run ``reset_random``; own check ``tools/reset_xprop.sh`` on the
-       RTL and on the final netlist (run r06); sign-off gatesim from random
-       starts (run r06)
+       RTL and on the final netlist (run r09); sign-off gatesim from random
+       starts (run r09)
    * - R4
      - With ``rpt_tready`` low, a later report overwrote the coefficients of
        a report that was waiting in the formatter.
@@ -90,8 +90,8 @@ are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
        vertical runs only, a buffer at every branch node, about 300 ps of
        budget at SS.
      - the designed trunk of runs r03 and r04; ``scripts/check_clock.sh`` at
-       SS, TT and FF (312.4 ps, 35.3 ps and 6.0 ps at SS); the sign-off deck
-       on the final GDS (run r06)
+       SS, TT and FF (310.8 ps, 36.7 ps and 11.6 ps at SS, every sink); the
+       sign-off deck on the final GDS (run r09)
    * - R8
      - The memories' Liberty energy and the configured 3 mW and 2 mW per
        macro counted SRAM power twice.
@@ -99,17 +99,19 @@ are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
      - Power and IR read copies of the memory Liberty without internal or
        leakage power (``scripts/strip_macro_power.py``), and the sign-off
        configuration adds the figure per instance.
-     - sign-off power on the final layout (memories 28.0 mW of 57.5 mW,
-       run r05) and IR per rail at the assumed bumps (run r06)
+     - sign-off power on the final layout (memories 28.0 mW of 57.5 mW, both
+       estimates) and IR per rail at the assumed bumps (an estimate, run
+       r09)
    * - R9
      - With ``scan_en`` held at 1 the timer passes no clock edge through the
        clock gates, so shift-mode hold into gated registers was never
        repaired.
      - medium
      - The flow's constraints leave ``scan_en`` free; sign-off's modes hold
-       it by case analysis.
+       it by case analysis. Shift mode now leaves ``scan_en`` free as well
+       and times it as an input (F4).
      - constraints ``kangaroo_csi_flow.sdc``; sign-off hold in shift mode at
-       SS, TT and FF on the final layout (run r06), after the reset pin's
+       SS, TT and FF on the final layout (run r09), after the reset pin's
        paths were added to the flow's repair (runs r05 and r06)
    * - R10
      - A 6-cycle read-modify-write put writes on the cycles of reads of the

@@ -85,6 +85,24 @@ report.
      - 0
      - 23,604
      - `r07_outline_4to1.rst`_
+   * - r08
+     - whole sign-off run on r07's layout, recorded; SIGNOFF PASS
+     - +23.8
+     - 0
+     - +4.6 (FF)
+     - 6 edges
+     - 0
+     - 23,604
+     - `r08_signoff_4to1.rst`_
+   * - r09
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS, own checks pass
+     - +23.8
+     - 0
+     - +4.6 (FF)
+     - 6 edges
+     - 0
+     - 23,604
+     - `r09_clean_signoff.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -93,3 +111,5 @@ report.
 .. _r05_first_signoff.rst: r05_first_signoff.rst
 .. _r06_signoff.rst: r06_signoff.rst
 .. _r07_outline_4to1.rst: r07_outline_4to1.rst
+.. _r08_signoff_4to1.rst: r08_signoff_4to1.rst
+.. _r09_clean_signoff.rst: r09_clean_signoff.rst
