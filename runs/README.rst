@@ -103,6 +103,15 @@ report.
      - 0
      - 23,604
      - `r09_clean_signoff.rst`_
+   * - r10
+     - release bars on r09's build; SIGNOFF PASS
+     - +23.8
+     - 0
+     - +4.6 (FF)
+     - 6 edges
+     - 0
+     - 23,604
+     - `r10_release.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -113,3 +122,4 @@ report.
 .. _r07_outline_4to1.rst: r07_outline_4to1.rst
 .. _r08_signoff_4to1.rst: r08_signoff_4to1.rst
 .. _r09_clean_signoff.rst: r09_clean_signoff.rst
+.. _r10_release.rst: r10_release.rst
