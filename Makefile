@@ -3,6 +3,21 @@ DESIGN = kangaroo_csi
 # The RTL in the order of the design description, else every file in rtl/.
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 
+# CONTENT STAMPS
+# A stage depends on the checksums of its committed inputs. The stamp file is
+# rewritten only when one of them changes, so a fresh checkout or a touched
+# file redoes nothing whose content is the same.
+STAMPS = build/stamps
+stamp  = $(STAMPS)/$(1).sha
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(STAMP_INPUTS_$*)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 include tools/tools.mk
 -include tools/views.mk
 
@@ -28,7 +43,9 @@ check-floorplan: $(FLOW_WORK)/place.done
 # reads copies of the memory Liberty files without their energy tables.
 MACRO_VIEWS = build/views/fakeram_256x64.lib build/views/fakeram7_128x64.lib
 
-build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/strip_macro_power.py
+STAMP_INPUTS_macro_views = scripts/strip_macro_power.py
+
+build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $(call stamp,macro_views)
 	mkdir -p build/views
 	python3 scripts/strip_macro_power.py $< $@
 
