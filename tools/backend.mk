@@ -15,13 +15,17 @@ picture-final: $(FLOW_WORK)/final.png
 
 eco: $(FLOW_WORK)/eco.done
 
-$(FLOW_WORK)/cts.done: $(FLOW_WORK)/place.done flow/config.mk flow/clock_trunk.tcl flow/clock_post.tcl
+STAMP_INPUTS_cts = flow/config.mk flow/clock_trunk.tcl flow/clock_post.tcl
+
+$(FLOW_WORK)/cts.done: $(FLOW_WORK)/place.done $(call stamp,cts)
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_DEFS)/4_* $(FLOW_WORK)/route.done
 	$(ORFS) cts
 	$(call write_defs,$(CTS_STAGES))
 	touch $@
 
-$(FLOW_WORK)/route.done: $(FLOW_WORK)/cts.done tools/route_settings.tcl
+STAMP_INPUTS_route = tools/route_settings.tcl
+
+$(FLOW_WORK)/route.done: $(FLOW_WORK)/cts.done $(call stamp,route)
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_DEFS)/5_* $(FLOW_WORK)/final.done
 	$(ORFS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/route_settings.tcl route
 	$(call write_defs,$(ROUTE_STAGES))
@@ -29,7 +33,9 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/cts.done tools/route_settings.tcl
 
 # The flow writes 6_final.def before extraction and merges the GDS with
 # KLayout. The pin shapes are then copied onto the drawn datatype.
-$(FLOW_WORK)/final.done: $(FLOW_WORK)/route.done flow/gds_pins.py
+STAMP_INPUTS_final = flow/gds_pins.py
+
+$(FLOW_WORK)/final.done: $(FLOW_WORK)/route.done $(call stamp,final)
 	rm -f $(FLOW_RESULTS)/6_* $(FLOW_WORK)/eco.done
 	$(ORFS) finish
 	mkdir -p $(FINAL_DIR)
@@ -40,7 +46,7 @@ $(FLOW_WORK)/final.done: $(FLOW_WORK)/route.done flow/gds_pins.py
 		-r flow/gds_pins.py > $(FLOW_LOGS)/6_gds_pins.log 2>&1 || (tail -5 $(FLOW_LOGS)/6_gds_pins.log; exit 1)
 	touch $@
 
-$(FLOW_WORK)/final.png: $(FLOW_WORK)/final.done flow/picture.tcl
+$(FLOW_WORK)/final.png: $(FLOW_WORK)/final.done $(call stamp,picture)
 	PICTURE_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_WORK)/picture_final.log 2>&1
@@ -55,7 +61,9 @@ ECO_DIR     = $(FLOW_WORK)/eco
 ECO_SETUP_TARGET ?= 0
 ECO_HOLD_TARGET  ?= 0
 
-$(FLOW_WORK)/eco.done: $(FLOW_WORK)/final.done flow/eco.tcl flow/gds_pins.py
+STAMP_INPUTS_eco = flow/eco.tcl flow/gds_pins.py flow/rc.tcl constraints/kangaroo_csi_flow.sdc constraints/kangaroo_csi_func.sdc
+
+$(FLOW_WORK)/eco.done: $(FLOW_WORK)/final.done $(call stamp,eco)
 	rm -rf $(ECO_RESULTS) $(ECO_DIR) $(FLOW_DEFS)/7_eco.def
 	mkdir -p $(ECO_RESULTS) $(ECO_DIR) $(FLOW_WORK)/logs/asap7/$(DESIGN)/eco
 	ECO_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \

@@ -17,14 +17,18 @@ EQ_REMOVED_OUTPUTS = scan_out
 EQ_LIBS            = $(call orfs_value,LIB_FILES)
 
 # The memories are black boxes, compared at their pins.
-$(EQ_REFERENCE): $(RTL_FILES) design.json tools/eqcheck.mk flow/config.mk
+STAMP_INPUTS_eq_reference = $(RTL_FILES) design.json tools/eqcheck.mk flow/config.mk
+
+$(EQ_REFERENCE): $(call stamp,eq_reference)
 	mkdir -p $(@D)
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) \
 		$(addprefix --remove-port ,$(EQ_REMOVED_OUTPUTS)) --threads $(EQ_THREADS) \
 		--findings $@.findings -o $@ $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
 		|| (tail -20 $(EQ_DIR)/reference.log; exit 1)
 
-$(EQ_PLACED): $(FLOW_WORK)/place.done tools/write_netlist.tcl
+STAMP_INPUTS_eq_placed = tools/write_netlist.tcl
+
+$(EQ_PLACED): $(FLOW_WORK)/place.done $(call stamp,eq_placed)
 	mkdir -p $(@D)
 	PLACED_DB=$(FLOW_RESULTS)/3_place.odb PLACED_NETLIST=$@ \
 		$(LAYPNR) -threads 1 -exit tools/write_netlist.tcl > $(EQ_DIR)/placed.log 2>&1 \

@@ -36,7 +36,9 @@ define write_defs
 	done
 endef
 
-$(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/kangaroo_csi_flow.sdc constraints/kangaroo_csi_func.sdc flow/config.mk
+STAMP_INPUTS_synth = $(RTL_FILES) tools/synth.tcl constraints/kangaroo_csi_flow.sdc constraints/kangaroo_csi_func.sdc flow/config.mk
+
+$(NETLIST): $(call stamp,synth)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(call orfs_value,LIB_FILES)" \
@@ -54,9 +56,11 @@ $(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/kangaroo_csi_flow.sdc const
 SYNTH_EFFORT ?= medium
 SYNTH_PERIOD ?= 780
 
-$(FLOW_WORK)/floorplan.done: $(NETLIST) constraints/kangaroo_csi_flow.sdc constraints/kangaroo_csi_func.sdc \
-		flow/config.mk flow/post_floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
-		flow/chain_banks.tcl flow/tapcell.tcl flow/pdn.tcl
+STAMP_INPUTS_floorplan = constraints/kangaroo_csi_flow.sdc constraints/kangaroo_csi_func.sdc \
+	flow/config.mk flow/post_floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
+	flow/chain_banks.tcl flow/tapcell.tcl flow/pdn.tcl flow/stage_def.tcl
+
+$(FLOW_WORK)/floorplan.done: $(NETLIST) $(call stamp,floorplan)
 	rm -rf $(FLOW_RESULTS) $(FLOW_DEFS) $(FLOW_WORK)/place.done
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
 	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -65,13 +69,17 @@ $(FLOW_WORK)/floorplan.done: $(NETLIST) constraints/kangaroo_csi_flow.sdc constr
 	$(call write_defs,$(FLOORPLAN_STAGES))
 	touch $@
 
-$(FLOW_WORK)/place.done: $(FLOW_WORK)/floorplan.done flow/scan_stitch.tcl
+STAMP_INPUTS_place = flow/scan_stitch.tcl
+
+$(FLOW_WORK)/place.done: $(FLOW_WORK)/floorplan.done $(call stamp,place)
 	rm -f $(FLOW_RESULTS)/3_* $(FLOW_DEFS)/3_*
 	$(ORFS) place
 	$(call write_defs,$(PLACE_STAGES))
 	touch $@
 
-$(FLOW_WORK)/placed.png: $(FLOW_WORK)/place.done flow/picture.tcl
+STAMP_INPUTS_picture = flow/picture.tcl
+
+$(FLOW_WORK)/placed.png: $(FLOW_WORK)/place.done $(call stamp,picture)
 	PICTURE_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
 	PICTURE_DEF=$(FLOW_DEFS)/3_5_place_dp.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1
@@ -80,7 +88,9 @@ $(FLOW_WORK)/placed.png: $(FLOW_WORK)/place.done flow/picture.tcl
 # Re-reads the committed constraints on the placed design. laypnr only warns
 # where a name in them matches nothing (STA-0366, STA-0471 and the like), so
 # those warnings fail the check here.
-$(FLOW_WORK)/check_place.log: $(FLOW_WORK)/place.done flow/check_place.tcl
+STAMP_INPUTS_check_place = flow/check_place.tcl constraints/kangaroo_csi_flow.sdc constraints/kangaroo_csi_func.sdc
+
+$(FLOW_WORK)/check_place.log: $(FLOW_WORK)/place.done $(call stamp,check_place)
 	PLACED_DB=$(FLOW_RESULTS)/3_place.odb \
 	CHECK_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
 	CHECK_SDC=constraints/kangaroo_csi_flow.sdc \
