@@ -20,6 +20,7 @@ $(STAMPS)/%.sha: FORCE
 
 include tools/tools.mk
 -include tools/views.mk
+include tools/eco.mk
 
 .PHONY: synth floorplan place picture check-place check-floorplan macro-views ci signoff own-checks clean
 
@@ -52,12 +53,14 @@ build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $(call stamp,macr
 macro-views: $(MACRO_VIEWS)
 
 # CONTINUOUS INTEGRATION
-# The reference model, the bench with its mutants, the lane-count
-# regression, the flow through placement with its checks, the equivalence
+# The reference model, the bench with its mutants, the release 1.1 bench on
+# the patched copy, the lane-count regression, the flow through placement with its checks, the equivalence
 # proof of the placed netlist, and the sign-off constraints on the placed DEF.
 ci: $(MACRO_VIEWS)
 	python3 -m pytest -q model
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+	$(MAKE) eco-src
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function
 	scripts/regress_lanes.sh
 	tools/bench_sim.sh 1
 	$(MAKE) check-place check-floorplan
@@ -65,28 +68,44 @@ ci: $(MACRO_VIEWS)
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DEFS)/3_5_place_dp.def
 
 # SIGN-OFF
-# Rebuilds every stage to the final layout and the hand-off views, then runs
-# the sign-off command and the project's own checks. Every check runs, and
+# Rebuilds every stage of release 1.0 to its final layout, the release 1.1
+# ECO on that layout and the hand-off views, then runs the sign-off command
+# on both configurations and the project's own checks. Every check runs, and
 # the target fails at the end if any of them failed.
 FINAL = $(FLOW_WORK)/eco/$(DESIGN)
 
-signoff: $(MACRO_VIEWS) eco views
+signoff: $(MACRO_VIEWS) eco eco-synth eco-layout views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j 4 --out build/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j 4 --out build/signoff/eco || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-own-checks: eco
+# OWN CHECKS
+# Those of one layout first, for each release, then the hand-off views and
+# the tests of the checks themselves.
+own-checks: eco eco-layout
 	status=0; \
-	python3 scripts/check_vt_share.py $(FINAL).def || status=1; \
-	for corner in ss tt ff; do scripts/check_clock.sh $$corner $(FINAL).def $(FINAL).spef || status=1; done; \
-	scripts/memory_slack.sh $(FINAL).def $(FINAL).spef || status=1; \
-	python3 scripts/bump_sources.py $(FINAL).def --toml signoff/$(DESIGN).toml --check || status=1; \
-	tools/scan_shift.sh $(FINAL).v || status=1; \
-	tools/reset_xprop.sh rtl || status=1; \
-	tools/reset_xprop.sh netlist $(FINAL).v || status=1; \
+	$(MAKE) --no-print-directory layout-checks LAYOUT=$(FINAL) CONFIG=signoff/$(DESIGN).toml \
+		SDC=constraints/$(DESIGN)_func.sdc CHECKS=build/checks CHECK_RTL="$(RTL_FILES)" || status=1; \
+	$(MAKE) --no-print-directory layout-checks LAYOUT=$(ECO_LAYOUT)/$(DESIGN) CONFIG=signoff/$(DESIGN)_eco.toml \
+		SDC=$(ECO_SRC)/constraints/$(DESIGN)_func.sdc CHECKS=$(ECO_WORK)/checks CHECK_RTL="$(ECO_RTL_FILES)" || status=1; \
 	$(MAKE) abutment abutment-test || status=1; \
 	for test in tests/own_checks/*/run.sh; do $$test || status=1; done; \
+	exit $$status
+
+.PHONY: layout-checks
+layout-checks:
+	status=0; \
+	python3 scripts/check_vt_share.py $(LAYOUT).def || status=1; \
+	for corner in ss tt ff; do \
+		CHECK_LOG_DIR=$(CHECKS) scripts/check_clock.sh $$corner $(LAYOUT).def $(LAYOUT).spef $(SDC) || status=1; \
+	done; \
+	CHECK_LOG_DIR=$(CHECKS) scripts/memory_slack.sh $(LAYOUT).def $(LAYOUT).spef $(SDC) || status=1; \
+	python3 scripts/bump_sources.py $(LAYOUT).def --toml $(CONFIG) --check || status=1; \
+	tools/scan_shift.sh $(LAYOUT).v $(CHECKS)/scan_shift || status=1; \
+	CHECK_WORK_DIR=$(CHECKS)/reset_xprop_rtl tools/reset_xprop.sh rtl $(CHECK_RTL) || status=1; \
+	CHECK_WORK_DIR=$(CHECKS)/reset_xprop_netlist tools/reset_xprop.sh netlist $(LAYOUT).v || status=1; \
 	exit $$status
 
 clean:
