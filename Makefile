@@ -52,6 +52,17 @@ build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $(call stamp,macr
 
 macro-views: $(MACRO_VIEWS)
 
+# LAYOUT PICTURE
+# The README's picture of the hand-off layout: memories, cell density, pins,
+# the clock trunk and the M8 and M9 straps.
+.PHONY: picture-layout picture-test
+
+picture-layout: $(ECO_LAYOUT)/eco.done scripts/picture_layout.py
+	python3 scripts/picture_layout.py --def $(ECO_LAYOUT)/$(DESIGN).def --output doc/images/layout.png --lef $(views_lefs)
+
+picture-test: $(ECO_LAYOUT)/eco.done
+	tests/picture/run.sh $(ECO_LAYOUT)/$(DESIGN).def $(views_lefs)
+
 # CONTINUOUS INTEGRATION
 # The reference model, the bench with its mutants, the release 1.1 bench on
 # the patched copy, the lane-count regression, the flow through placement with its checks, the equivalence
@@ -91,6 +102,7 @@ own-checks: eco eco-layout
 	$(MAKE) --no-print-directory layout-checks LAYOUT=$(ECO_LAYOUT)/$(DESIGN) CONFIG=signoff/$(DESIGN)_eco.toml \
 		SDC=$(ECO_SRC)/constraints/$(DESIGN)_func.sdc CHECKS=$(ECO_WORK)/checks CHECK_RTL="$(ECO_RTL_FILES)" || status=1; \
 	$(MAKE) abutment abutment-test || status=1; \
+	$(MAKE) picture-test || status=1; \
 	for test in tests/own_checks/*/run.sh; do $$test || status=1; done; \
 	exit $$status
 
