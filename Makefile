@@ -19,8 +19,8 @@ $(STAMPS)/%.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 include tools/tools.mk
--include tools/views.mk
 include tools/eco.mk
+-include tools/views.mk
 
 .PHONY: synth floorplan place picture check-place check-floorplan macro-views ci signoff own-checks clean
 

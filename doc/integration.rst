@@ -32,9 +32,10 @@ Hand-off views
        three files hold the same extraction
    * - ``kangaroo_csi.gds``
      - the merged layout, pins on their drawn datatype
-   * - ``kangaroo_csi_func.sdc``, ``kangaroo_csi_shift.sdc``
-     - constraints of each mode for timing the macro at the top, with the
-       port budgets counted from the ``clk`` pin
+   * - ``kangaroo_csi_func_ss.sdc``, ``_func_tt.sdc``, ``_func_ff.sdc``,
+       ``kangaroo_csi_shift_ss.sdc``, ``_shift_tt.sdc``, ``_shift_ff.sdc``
+     - constraints of each mode at one corner for timing the macro at the
+       top, with the port budgets counted from the ``clk`` pin
 
 The views are built, not committed. ``make abutment`` reads them and checks
 two abutted instances (see below).
@@ -74,56 +75,84 @@ Port budgets
 ============
 
 The macro was closed with budgets that count from the mean clock arrival at
-its registers. The hand-off SDCs count them from the ``clk`` pin instead: a
-budget is moved by the insertion delay of the corner at which it is tightest
-for the top, so one file holds at SS, TT and FF. Drivers are BUFx4_ASAP7_75t_R
-on every input but ``clk``. Loads are 4 fF, and 10 fF on the report outputs.
+its registers (see Clock). The hand-off SDCs count them from the ``clk`` pin
+instead, so every budget is moved by that arrival. An input budget grows by
+it and an output budget shrinks by it. The arrival differs by corner, so
+each mode has one SDC per corner, and a top must time each corner with the
+file of that corner. A file of another corner misplaces every budget by the
+difference between the two arrivals, up to 98 ps. Drivers are
+BUFx4_ASAP7_75t_R on every input but ``clk``. Loads are 4 fF, and 10 fF on
+the report outputs.
 
-.. list-table:: Functional mode, 1.0 GHz (ps)
+.. list-table:: Functional mode, 1.0 GHz, max / min (ps)
    :header-rows: 1
 
    * - Ports
-     - Block budget, max / min
-     - At the clk pin, max / min
+     - Block budget
+     - At the clk pin, SS
+     - At the clk pin, TT
+     - At the clk pin, FF
    * - ``chain_in_*`` (input)
      - 350 / 0
-     - 509 / 259
+     - 608.1 / 258.1
+     - 544.6 / 194.6
+     - 509.7 / 159.7
    * - ``chain_out_*`` (output)
      - 350 / 0
-     - 91 / -159
+     - 91.9 / -258.1
+     - 155.4 / -194.6
+     - 190.3 / -159.7
    * - ``rpt_tready`` (input)
      - 450 / 0
-     - 609 / 259
+     - 708.1 / 258.1
+     - 644.6 / 194.6
+     - 609.7 / 159.7
    * - ``rpt_tdata``, ``rpt_tvalid``, ``rpt_tlast`` (output)
      - 450 / 0
-     - 191 / -159
+     - 191.9 / -258.1
+     - 255.4 / -194.6
+     - 290.3 / -159.7
    * - ``instance_id``, ``test_mode``, ``scan_en``, ``scan_in`` (input)
      - 500 / 0
-     - 659 / 259
+     - 758.1 / 258.1
+     - 694.6 / 194.6
+     - 659.7 / 159.7
    * - ``scan_out`` (output)
      - 500 / 0
-     - 241 / -159
+     - 241.9 / -258.1
+     - 305.4 / -194.6
+     - 340.3 / -159.7
    * - ``rst_n`` (input)
      - 500 to the synchronizer, no hold check
      - the same, latency ignored
+     - the same, latency ignored
+     - the same, latency ignored
 
-.. list-table:: Shift mode, 100 MHz, ``test_mode`` at 1 (ps)
+.. list-table:: Shift mode, 100 MHz, ``test_mode`` at 1, max / min (ps)
    :header-rows: 1
 
    * - Ports
-     - Block budget, max / min
-     - At the clk pin, max / min
+     - Block budget
+     - At the clk pin, SS
+     - At the clk pin, TT
+     - At the clk pin, FF
    * - every input, ``scan_en`` included
      - 3,000 / 0
-     - 3,159 / 259
+     - 3,258.1 / 258.1
+     - 3,194.6 / 194.6
+     - 3,159.7 / 159.7
    * - every output
      - 3,000 / 0
-     - 2,741 / -159
+     - 2,741.9 / -258.1
+     - 2,805.4 / -194.6
+     - 2,840.3 / -159.7
 
 In shift mode ``scan_en`` is timed as an ordinary input, so its buffer tree
 to every scan enable and clock-gate test enable is signed off. The Liberty
-models are of the functional mode; the shift SDC serves a top that times
-the macro from its netlist and SPEF.
+models are of the functional mode, so the shift SDCs serve a top that times
+the macro from its netlist and SPEF. ``make abutment`` checks every delay of
+each hand-off SDC against the block's budget and the mean register arrival
+that it measures on two abutted instances at that corner.
 
 Clock
 =====
@@ -146,6 +175,22 @@ own clock tree against the macro's insertion delay at the pin:
    * - FF
      - 159.7
      - 147.3 to 176.8
+
+The mean register arrival is the mean, over the 19,744 rising-edge
+registers, of the midpoint between early and late clock arrival, measured
+from a sharp edge at the ``clk`` pin with no driver. Memories and clock gates
+are left out. It is the arrival that the block's port budgets count from,
+and the one by which the hand-off SDCs move them. ``make views`` measures it
+at each corner when it writes the models.
+
+The clock check of ``make own-checks`` prints a larger mean for the
+same layout (``mean_ps`` 267.0, 200.3 and 163.8 ps in run r08). It reads the
+block's functional SDC, which drives every input, ``clk`` included, through a
+BUFx4_ASAP7_75t_R. Its arrivals therefore count from the input of that
+driver and include the driver's own delay and the slower edge that it gives
+the clock root buffer, which make up the 8.9, 5.7 and 4.1 ps between the two
+figures. The clock check judges the chain port registers against its own
+mean, so the driver does not change their offsets.
 
 The arcs are at a sharp clock edge at the pin and grow with its slew. The
 chain port registers lie within 30 ps of the mean arrival at every corner,

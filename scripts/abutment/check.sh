@@ -10,7 +10,7 @@ timer=${ABUTMENT_TIMER:-tools/timer.sh}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 flow_config=${FLOW_CONFIG:-flow/config.mk}
 design=kangaroo_csi
-mode_sdc=constraints/${design}_func.sdc
+sdc_dir=${ABUTMENT_SDC_DIR:-constraints}
 
 fail() {
     echo "CHECK abutment FAIL corner=$1 $2"
@@ -20,6 +20,20 @@ fail() {
 flow_value() {
     make -s --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG="$PWD/$flow_config" \
         WORK_HOME="$work/flow_values" "print-$1" | sed "s/^$1: *//"
+}
+
+# time_pair NAME VIEW MODE SDC [SLACKS]: one timing session of the pair
+time_pair() {
+    local name=$1 view=$2 mode=$3 sdc=$4 slacks=${5:-}
+    local libs=$cells netlists="$netlist scripts/abutment/kangaroo_csi_pair.v" parasitics=$spef
+    if [ "$view" = model ]; then
+        libs="$cells $model" netlists=scripts/abutment/kangaroo_csi_pair.v parasitics=""
+    fi
+    PAIR_VIEW=$view PAIR_LIBS="$libs" PAIR_NETLISTS="$netlists" PAIR_SPEF=$parasitics PAIR_JOINED_SPEF=$joined \
+        PAIR_SDC=$sdc PAIR_MODE_SDC=$sdc_dir/${design}_$mode.sdc \
+        PAIR_SLACKS=$slacks PAIR_BUDGETS=$work/${name}_budgets.tsv \
+        $timer scripts/abutment/time_pair.tcl > "$work/$name.log" 2>&1 \
+        || { fail "$corner" "$name timing stopped, see $work/$name.log"; return 1; }
 }
 
 status=0
@@ -34,9 +48,11 @@ for corner in $corners; do
     model=$views/${design}_$corner.lib
     spef=$views/${design}_$corner.spef
     netlist=$views/$design.v
-    handoff_sdc=$views/${design}_func.sdc
+    func_sdc=$views/${design}_func_$corner.sdc
+    shift_sdc=$views/${design}_shift_$corner.sdc
     missing=""
-    for file in "$model" "$spef" "$netlist" "$handoff_sdc" "$mode_sdc"; do
+    for file in "$model" "$spef" "$netlist" "$func_sdc" "$shift_sdc" \
+            $sdc_dir/${design}_func.sdc $sdc_dir/${design}_shift.sdc; do
         [ -f "$file" ] || missing="$missing $file"
     done
     if [ -n "$missing" ]; then
@@ -62,19 +78,19 @@ for corner in $corners; do
     # The cell libraries come along in the model view for the SDC's driving
     # cell.
     rm -f "$work/${corner}"_*.tsv
-    PAIR_VIEW=model PAIR_LIBS="$cells $model" PAIR_NETLISTS=scripts/abutment/kangaroo_csi_pair.v PAIR_SPEF= \
-        PAIR_SDC=$handoff_sdc PAIR_MODE_SDC=$mode_sdc \
-        PAIR_SLACKS=$work/${corner}_model.tsv PAIR_BUDGETS=$work/${corner}_model_budgets.tsv \
-        $timer scripts/abutment/time_pair.tcl > "$work/${corner}_model.log" 2>&1 \
-        || { fail "$corner" "model timing stopped, see $work/${corner}_model.log"; continue; }
-    PAIR_VIEW=flat PAIR_LIBS="$cells" PAIR_NETLISTS="$netlist scripts/abutment/kangaroo_csi_pair.v" PAIR_SPEF=$spef PAIR_JOINED_SPEF=$joined \
-        PAIR_SDC=$handoff_sdc PAIR_MODE_SDC=$mode_sdc \
-        PAIR_SLACKS=$work/${corner}_flat.tsv PAIR_BUDGETS=$work/${corner}_flat_budgets.tsv \
-        $timer scripts/abutment/time_pair.tcl > "$work/${corner}_flat.log" 2>&1 \
-        || { fail "$corner" "flat timing stopped, see $work/${corner}_flat.log"; continue; }
+    time_pair ${corner}_model model func "$func_sdc" "$work/${corner}_model.tsv" || continue
+    time_pair ${corner}_flat flat func "$func_sdc" "$work/${corner}_flat.tsv" || continue
+
+    # SHIFT MODE
+    # The models are of the functional mode, so the shift-mode hand-off SDC
+    # is timed on the flat netlists alone.
+    time_pair ${corner}_shift flat shift "$shift_sdc" || continue
 
     python3 scripts/abutment/compare.py --corner "$corner" --report "$work/${corner}_paths.tsv" \
-        --budgets "$work/${corner}_model_budgets.tsv" "$work/${corner}_flat_budgets.tsv" \
-        "$work/${corner}_model.tsv" "$work/${corner}_flat.tsv" || status=1
+        "$work/${corner}_model.tsv" "$work/${corner}_flat.tsv" \
+        --budgets func "$func_sdc" $sdc_dir/${design}_func.sdc \
+            model="$work/${corner}_model_budgets.tsv" flat="$work/${corner}_flat_budgets.tsv" \
+        --budgets shift "$shift_sdc" $sdc_dir/${design}_shift.sdc flat="$work/${corner}_shift_budgets.tsv" \
+        || status=1
 done
 exit $status

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import re
 import sys
 
 LIMIT_PS = 10.0
+DELAY_LIMIT_PS = 0.5
 BUDGET_KEYS = ("inputs_max", "inputs_min", "outputs_max", "outputs_min")
 
 
@@ -24,31 +26,116 @@ def read_slacks(path):
     return slacks
 
 
-def check_budgets(corner, paths):
-    """Worst port-path slacks under the hand-off SDC, which must be met in
-    both views."""
+def read_budgets(path):
+    values = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 2:
+            values[fields[0]] = fields[1]
+    budgets = {}
+    for key in BUDGET_KEYS + ("arrival_ps",):
+        try:
+            value = float(values.get(key, "none"))
+        except ValueError:
+            value = math.nan
+        budgets[key] = value if math.isfinite(value) else math.nan
+    return budgets
+
+
+def port_delays(path):
+    """{(command, side, objects): (value, counted from registers)} of an SDC,
+    and the objects whose bound ignores clock latency."""
+    text = open(path).read().replace("\\\n", " ")
+    delays = {}
+    latency_free = set()
+    for line in text.splitlines():
+        line = line.strip()
+        match = re.fullmatch(r"set_max_delay\s.*-ignore_clock_latency\s.*-from\s+(\[[^\]]*\]|\$\w+)", line)
+        if match:
+            latency_free.add(match.group(1))
+        match = re.fullmatch(r"(set_input_delay|set_output_delay)\s+(.*?)\s+(\[[^\]]*\]|\$\w+)", line)
+        if not match:
+            continue
+        command, options, objects = match.groups()
+        words = options.split()
+        sides = [word for word in words if word in ("-max", "-min")] or ["-max", "-min"]
+        numbers = [word for word in words if re.fullmatch(r"-?[0-9.]+", word)]
+        if len(numbers) != 1:
+            raise ValueError(f"{path}: no single delay in: {line}")
+        for side in sides:
+            key = (command, side, objects)
+            if key in delays:
+                raise ValueError(f"{path}: {command} {side} {objects} is set twice")
+            delays[key] = (float(numbers[0]), any(word.startswith("{*}$") for word in words))
+    return delays, latency_free
+
+
+def check_delays(handoff_sdc, mode_sdc, arrival):
+    """The hand-off delays against the block's budgets moved to the clk pin
+    by the measured arrival: (number of delays, largest offset in ps, misses)."""
+    misses = []
+    handoff, _ = port_delays(handoff_sdc)
+    block, latency_free = port_delays(mode_sdc)
+    if set(handoff) != set(block):
+        for command, side, objects in sorted(set(handoff) ^ set(block)):
+            where = "hand-off" if (command, side, objects) in handoff else "block"
+            misses.append(f"{command} {side} {objects} only in the {where} SDC")
+    offset = 0.0
+    for key in sorted(set(handoff) & set(block)):
+        command, side, objects = key
+        budget, counted_from_registers = block[key]
+        expected = budget
+        if counted_from_registers and objects not in latency_free:
+            expected = budget + arrival if command == "set_input_delay" else budget - arrival
+        key_offset = abs(handoff[key][0] - expected)
+        if not key_offset <= DELAY_LIMIT_PS:
+            misses.append(f"{command} {side} {handoff[key][0]:g} on {objects}, expected {expected:.1f} "
+                          f"from the budget {budget:g} and the arrival {arrival:.1f} ps")
+        offset = max(offset, key_offset)
+    return len(handoff), offset, misses
+
+
+def check_budgets(corner, mode, handoff_sdc, mode_sdc, views):
+    """Worst port-path slacks of one mode under its hand-off SDC, which must
+    be met in every view, and the SDC's delays against the clock arrival that
+    the flat view measured."""
     misses = []
     figures = []
-    for view, path in zip(("model", "flat"), paths):
-        values = {}
-        for line in open(path):
-            fields = line.split()
-            if len(fields) == 2:
-                values[fields[0]] = fields[1]
-        for key in BUDGET_KEYS:
-            try:
-                value = float(values.get(key, "none"))
-            except ValueError:
-                value = math.nan
+    slacks = {}
+    for item in views:
+        view, _, path = item.partition("=")
+        try:
+            slacks[view] = read_budgets(path)
+        except OSError as error:
+            misses.append(f"cannot read the {view} slacks: {error}")
+            slacks[view] = dict.fromkeys(BUDGET_KEYS + ("arrival_ps",), math.nan)
+    for key in BUDGET_KEYS:
+        for view, values in slacks.items():
+            value = values[key]
             if math.isnan(value):
                 misses.append(f"no {key} path in the {view} view")
             elif value < 0:
                 misses.append(f"{key} {value:.1f} ps in the {view} view")
             figures.append(f"{key}_{view}={value:.1f}")
+
+    arrival = slacks.get("flat", {}).get("arrival_ps", math.nan)
+    count, offset = 0, math.nan
+    if not 0 < arrival < 1000:
+        misses.append(f"no clock arrival from the flat view ({arrival})")
+    else:
+        try:
+            count, offset, delay_misses = check_delays(handoff_sdc, mode_sdc, arrival)
+            misses += delay_misses
+        except (OSError, ValueError) as error:
+            misses.append(str(error))
+        if not count:
+            misses.append(f"no port delays in {handoff_sdc}")
+
     for miss in misses:
         print(f"miss: {miss}")
     verdict = "FAIL" if misses else "PASS"
-    print(f"CHECK handoff_budgets {verdict} corner={corner} " + " ".join(figures))
+    print(f"CHECK handoff_budgets {verdict} corner={corner} mode={mode} arrival_ps={arrival:.1f} "
+          f"delays={count} delay_offset_ps={offset:.2f} " + " ".join(figures))
     return 1 if misses else 0
 
 
@@ -56,8 +143,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--budgets", nargs=2, metavar=("MODEL", "FLAT"),
-                        help="worst port-path slacks of each view")
+    parser.add_argument("--budgets", nargs="+", action="append", default=[],
+                        metavar="MODE HANDOFF_SDC MODE_SDC VIEW=FILE",
+                        help="a mode, its hand-off and block SDCs, and the port-path slacks of each view")
     parser.add_argument("model")
     parser.add_argument("flat")
     args = parser.parse_args()
@@ -106,8 +194,10 @@ def main():
     figures = " ".join(f"{key}={worst[key][0]:.1f}" for key in ("setup_model", "setup_flat", "hold_model", "hold_flat"))
     print(f"CHECK abutment {verdict} corner={args.corner} {figures} diff_ps={diff:.1f}")
     status = 1 if misses else 0
-    if args.budgets:
-        status |= check_budgets(args.corner, args.budgets)
+    for item in args.budgets:
+        if len(item) < 4 or any("=" in word for word in item[:3]):
+            parser.error("--budgets needs MODE HANDOFF_SDC MODE_SDC VIEW=FILE...")
+        status |= check_budgets(args.corner, *item[:3], item[3:])
     return status
 
 

@@ -34,16 +34,18 @@ if {$::env(PAIR_VIEW) eq "flat"} {
 
 # CHAIN PATHS
 # The worst setup and hold path into each chain input of the east instance.
-set slacks [open $::env(PAIR_SLACKS) w]
-foreach pin [get_pins east/chain_in_*] {
-    set row [list [get_full_name $pin]]
-    foreach side {max min} {
-        set path [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
-        lappend row [expr {[llength $path] ? [get_property $path slack] : "none"}]
+if {$::env(PAIR_SLACKS) ne ""} {
+    set slacks [open $::env(PAIR_SLACKS) w]
+    foreach pin [get_pins east/chain_in_*] {
+        set row [list [get_full_name $pin]]
+        foreach side {max min} {
+            set path [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
+            lappend row [expr {[llength $path] ? [get_property $path slack] : "none"}]
+        }
+        puts $slacks [join $row \t]
     }
-    puts $slacks [join $row \t]
+    close $slacks
 }
-close $slacks
 
 # PORT BUDGETS
 # The worst setup and hold path from the pair's inputs and to its outputs,
@@ -62,9 +64,21 @@ foreach {kind ports} [list inputs [all_inputs -no_clocks] outputs [all_outputs]]
         puts $budgets "${kind}_$side\t$worst"
     }
 }
+
+# CLOCK ARRIVAL
+# The mean register arrival after the edge at the clk port, measured on the
+# flat netlists by the procedure that the block's budgets count from. The
+# hand-off delays must be the budgets moved by it.
+if {$::env(PAIR_VIEW) eq "flat"} {
+    source /opt/signoff/sdc.tcl
+    set ::clock_tree_built 1
+    puts $budgets "arrival_ps\t[mean_clock_arrival clk]"
+}
 close $budgets
 
 report_checks -through [get_pins east/chain_in_*] -path_delay max -format full_clock_expanded -digits 1
 report_checks -through [get_pins east/chain_in_*] -path_delay min -format full_clock_expanded -digits 1
-report_checks -from [all_inputs -no_clocks] -path_delay min -format full_clock_expanded -digits 1
-report_checks -to [all_outputs] -path_delay max -format full_clock_expanded -digits 1
+foreach side {max min} {
+    report_checks -from [all_inputs -no_clocks] -path_delay $side -format full_clock_expanded -digits 1
+    report_checks -to [all_outputs] -path_delay $side -format full_clock_expanded -digits 1
+}

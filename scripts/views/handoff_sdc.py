@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import math
 import re
 import sys
 
@@ -92,11 +91,6 @@ def check_port_objects(number, text):
             raise SdcError(f"line {number}: names objects inside the macro ({getter}): {text}")
 
 
-def shifted(value, offset, round_up):
-    total = value + offset
-    return math.ceil(total - 1e-9) if round_up else math.floor(total + 1e-9)
-
-
 def write_model(path, output):
     kept = []
     dropped = 0
@@ -114,7 +108,7 @@ def write_model(path, output):
     print(f"{output}: {path} without {dropped} set_driving_cell line(s)")
 
 
-def write_handoff(path, mode, insertion, output):
+def write_handoff(path, mode, corner, insertion, output):
     items = commands(path)
     reference = None
     helper = False
@@ -127,7 +121,6 @@ def write_handoff(path, mode, insertion, output):
         if command[0] == "set_max_delay" and "-ignore_clock_latency" in command and "-from" in command:
             latency_free.add(command[command.index("-from") + 1])
 
-    low, high = min(insertion.values()), max(insertion.values())
     shifts = 0
     for number, command, text in items:
         name = command[0]
@@ -159,7 +152,7 @@ def write_handoff(path, mode, insertion, output):
             check_port_objects(number, command[-1])
             body.append(" ".join(command))
         elif name in ("set_input_delay", "set_output_delay"):
-            body.extend(port_delay(path, number, command, reference, latency_free, low, high))
+            body.extend(port_delay(path, number, command, reference, latency_free, insertion))
             shifts += 1
         elif name in CARRIED:
             check_port_objects(number, text)
@@ -179,18 +172,17 @@ def write_handoff(path, mode, insertion, output):
     if set(global_derates) != {"early", "late"}:
         raise SdcError(f"{path}: no global early and late set_timing_derate")
 
-    corners = ", ".join(f"{corner.upper()} {value:.1f}" for corner, value in insertion.items())
     header = [
-        f"# Hand-off constraints of kangaroo_csi, {mode} mode. Written by",
-        f"# scripts/views/handoff_sdc.py from {path}. Do not edit.",
+        f"# Hand-off constraints of kangaroo_csi, {mode} mode at the {corner.upper()} corner.",
+        f"# Written by scripts/views/handoff_sdc.py from {path}. Do not edit.",
         "#",
         "# Port delays count from the clock edge at the macro's clk pin. The macro",
         "# was closed with budgets that count from the mean clock arrival at its",
-        "# registers, which follows that edge by the insertion delay",
-        f"# ({corners} ps).",
-        "# Each delay below is the block's budget moved by the insertion of the",
-        "# corner at which it is tightest for the macro, so this one file holds at",
-        "# every corner.",
+        f"# registers, which at {corner.upper()} follows the edge at the pin by {insertion:.1f} ps.",
+        "# Each delay below is the block's budget moved by that figure, so a port",
+        "# path that meets it leaves the macro exactly the budget it was closed with.",
+        "# The arrival differs by corner, so each corner has a file of its own and",
+        f"# this one holds at {corner.upper()} only.",
     ]
     if latency_free:
         names = ", ".join(sorted(re.sub(r"\[get_ports (\S+)\]", r"\1", port) for port in latency_free))
@@ -214,10 +206,10 @@ def write_handoff(path, mode, insertion, output):
             header += [""] + ([title] if title else []) + lines
     with open(output, "w") as out:
         out.write("\n".join(header) + "\n")
-    print(f"{output}: {path} with port delays at the clk pin, insertion {low:.1f} to {high:.1f} ps")
+    print(f"{output}: {path} with port delays at the clk pin, {corner} insertion {insertion:.1f} ps")
 
 
-def port_delay(path, number, command, reference, latency_free, low, high):
+def port_delay(path, number, command, reference, latency_free, insertion):
     name = command[0]
     objects = command[-1]
     check_port_objects(number, " ".join(command))
@@ -254,13 +246,10 @@ def port_delay(path, number, command, reference, latency_free, low, high):
     for side in sides or ["-max", "-min"]:
         delay = value
         if counted_from_registers and objects not in latency_free:
-            # Inputs: the latest arrival may move by the least insertion and
-            # the earliest by the most. Outputs: the other way round.
-            if name == "set_input_delay":
-                delay = shifted(value, low, False) if side == "-max" else shifted(value, high, True)
-            else:
-                delay = shifted(value, -high, False) if side == "-max" else shifted(value, -low, True)
-        text = f"{delay:.0f}" if float(delay).is_integer() else f"{delay}"
+            # Counted from the pin, an input budget grows by the insertion
+            # and an output budget shrinks by it.
+            delay = value + insertion if name == "set_input_delay" else value - insertion
+        text = f"{delay:.1f}".rstrip("0").rstrip(".")
         lines.append(f"{name} -clock {clock} {side} {text} {objects}")
     return lines
 
@@ -269,8 +258,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=("model", "handoff"))
     parser.add_argument("--mode", help="mode name for the file's title")
-    parser.add_argument("--insertion", action="append", metavar="CORNER=FILE",
-                        help="each corner's mean register clock arrival in ps, one number in the file")
+    parser.add_argument("--corner", help="corner name for the file's title")
+    parser.add_argument("--insertion", metavar="FILE",
+                        help="the corner's mean register clock arrival in ps, one number in the file")
     parser.add_argument("mode_sdc")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -279,18 +269,15 @@ def main():
         if args.kind == "model":
             write_model(args.mode_sdc, args.output)
             return 0
-        if not args.mode or not args.insertion:
-            raise SdcError("handoff needs --mode and --insertion")
-        insertion = {}
-        for item in args.insertion:
-            corner, _, file = item.partition("=")
-            text = open(file).read().split()
-            if len(text) != 1:
-                raise SdcError(f"{file}: expected one number, found {text}")
-            insertion[corner] = float(text[0])
-            if not 0 < insertion[corner] < 1000:
-                raise SdcError(f"{file}: insertion {insertion[corner]} ps is out of range")
-        write_handoff(args.mode_sdc, args.mode, insertion, args.output)
+        if not args.mode or not args.corner or not args.insertion:
+            raise SdcError("handoff needs --mode, --corner and --insertion")
+        numbers = open(args.insertion).read().split()
+        if len(numbers) != 1:
+            raise SdcError(f"{args.insertion}: expected one number, found {numbers}")
+        insertion = float(numbers[0])
+        if not 0 < insertion < 1000:
+            raise SdcError(f"{args.insertion}: insertion {insertion} ps is out of range")
+        write_handoff(args.mode_sdc, args.mode, args.corner, insertion, args.output)
     except (SdcError, OSError, ValueError) as error:
         print(f"handoff_sdc: {error}", file=sys.stderr)
         return 1

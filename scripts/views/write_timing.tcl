@@ -25,6 +25,8 @@ write_timing_model -library_name $::env(VIEWS_LIBRARY) $::env(VIEWS_LIB)
 # INSERTION
 # The hand-off SDC moves each port budget from the mean register arrival to
 # the clock pin by this figure.
+set arrival [format %.2f [mean_clock_arrival clk]]
+puts "insertion: mean register clock arrival $arrival ps after the edge at the clk pin"
 set insertion [open $::env(VIEWS_INSERTION) w]
-puts $insertion [format %.2f [mean_clock_arrival clk]]
+puts $insertion $arrival
 close $insertion
