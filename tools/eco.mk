@@ -27,12 +27,17 @@ eco-layout: $(ECO_LAYOUT)/eco.done
 STAMP_INPUTS_eco_src = $(RTL_FILES) design.json $(wildcard tb/*.sv tb/*.txt tb/models/*) \
 	$(wildcard constraints/*.sdc) $(wildcard eco/*.patch) scripts/eco_source.sh
 
-$(ECO_SRC)/design.json: $(call stamp,eco_src)
+# The copy replaces only files whose content changed, so each stage below
+# depends on the copied files that it reads.
+ECO_SDC = $(ECO_SRC)/constraints/kangaroo_csi_flow.sdc $(ECO_SRC)/constraints/kangaroo_csi_func.sdc \
+	$(ECO_SRC)/constraints/kangaroo_csi_shift.sdc
+
+$(ECO_SRC)/design.json $(ECO_RTL_FILES) $(ECO_SDC) &: $(call stamp,eco_src)
 	scripts/eco_source.sh $(ECO_SRC)
 
 STAMP_INPUTS_eco_synth = tools/synth.tcl tools/eco.mk flow/config.mk
 
-$(ECO_NETLIST): $(ECO_SRC)/design.json $(call stamp,eco_synth)
+$(ECO_NETLIST): $(ECO_RTL_FILES) $(ECO_SDC) $(call stamp,eco_synth)
 	mkdir -p $(ECO_SYNTH)
 	SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(call orfs_value,LIB_FILES)" \
@@ -51,7 +56,7 @@ $(ECO_NETLIST): $(ECO_SRC)/design.json $(call stamp,eco_synth)
 # routed one, or that stage's repair where it made one.
 STAMP_INPUTS_eco_layout = eco/layout.tcl flow/rc.tcl flow/gds_pins.py tools/eco.mk
 
-$(ECO_LAYOUT)/eco.done: $(FLOW_WORK)/eco.done $(ECO_SRC)/design.json $(call stamp,eco_layout)
+$(ECO_LAYOUT)/eco.done: $(FLOW_WORK)/eco.done $(ECO_SDC) $(call stamp,eco_layout)
 	rm -rf $(ECO_LAYOUT) $(ECO_ORFS)
 	mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS) $(ECO_ORFS)/logs/asap7/$(DESIGN)/base
 	start=$(FLOW_RESULTS)/6_final.odb; \

@@ -1,12 +1,13 @@
 # HAND-OFF VIEWS
 VIEWS_DIR     ?= build/views/handoff
 VIEWS_WORK    ?= build/views/work
-VIEWS_DEF     ?= $(FLOW_WORK)/eco/$(DESIGN).def
-VIEWS_GDS     ?= $(FLOW_WORK)/eco/$(DESIGN).gds
+VIEWS_DEF     ?= $(ECO_LAYOUT)/$(DESIGN).def
+VIEWS_GDS     ?= $(ECO_LAYOUT)/$(DESIGN).gds
+VIEWS_SDC_DIR ?= $(ECO_SRC)/constraints
 VIEWS_THREADS ?= 3
 VIEWS_CORNERS  = ss tt ff
 VIEWS_MODES    = func shift
-FUNC_SDC       = constraints/kangaroo_csi_func.sdc
+FUNC_SDC       = $(VIEWS_SDC_DIR)/kangaroo_csi_func.sdc
 MODEL_SDC      = $(VIEWS_WORK)/model.sdc
 ABUTMENT_WORK ?= build/abutment
 
@@ -16,9 +17,10 @@ views_corner_libs_ff = BC_NLDM_LIB_FILES
 views_lefs = $(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)
 views_libs = $(call orfs_value,$(views_corner_libs_$(1))) $(call orfs_value,ADDITIONAL_LIBS)
 
+VIEWS_SDC_FILES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).gds \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
-	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+	$(VIEWS_SDC_FILES)
 
 .PHONY: views views-abstract views-ss views-tt views-ff views-sdc abutment abutment-test clean-views
 
@@ -34,23 +36,28 @@ views-tt: $(VIEWS_DIR)/$(DESIGN)_tt.lib $(VIEWS_DIR)/$(DESIGN)_tt.spef
 
 views-ff: $(VIEWS_DIR)/$(DESIGN)_ff.lib $(VIEWS_DIR)/$(DESIGN)_ff.spef
 
-views-sdc: $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+views-sdc: $(VIEWS_SDC_FILES)
 
-# The ECO folder holds the final layout, repaired or as routed.
+# The hand-off is release 1.1, the ECO's layout and constraints. Release
+# 1.0's views come from VIEWS_DEF, VIEWS_GDS and VIEWS_SDC_DIR set to its
+# final folder and constraints/.
 $(FLOW_WORK)/eco/$(DESIGN).def $(FLOW_WORK)/eco/$(DESIGN).gds: $(FLOW_WORK)/eco.done
+$(ECO_LAYOUT)/$(DESIGN).def $(ECO_LAYOUT)/$(DESIGN).gds: $(ECO_LAYOUT)/eco.done
+
+STAMP_INPUTS_views = $(wildcard scripts/views/*.py scripts/views/*.tcl) tools/derate_model_outputs.py flow/config.mk
 
 # MODEL CONSTRAINTS
 # The functional SDC without set_driving_cell. The model writer counts a
 # driving cell on clk into every arc of the model, and no SDC command removes
 # one once it is set.
-$(MODEL_SDC): $(FUNC_SDC) scripts/views/handoff_sdc.py
+$(MODEL_SDC): $(FUNC_SDC) $(call stamp,views)
 	mkdir -p $(@D)
 	python3 scripts/views/handoff_sdc.py model $(FUNC_SDC) $@
 
 # OUTPUTS BEHIND MEMORIES
 # The derates of the clock-to-output arcs below hold only where no path to
 # an output passes a memory, whose own derate is larger.
-$(VIEWS_WORK)/output_memory.log: $(VIEWS_DEF) scripts/views/check_output_cones.tcl
+$(VIEWS_WORK)/output_memory.log: $(VIEWS_DEF) $(call stamp,views)
 	mkdir -p $(@D)
 	CONES_LEFS="$(views_lefs)" \
 	CONES_LIBS="$(call views_libs,ss)" \
@@ -68,7 +75,7 @@ $(VIEWS_WORK)/output_memory.log: $(VIEWS_DEF) scripts/views/check_output_cones.t
 # The model writer leaves the derates out of the clock-to-output arcs, so
 # tools/derate_model_outputs.py puts them in from the model SDC.
 $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_WORK)/insertion_%.txt: $(VIEWS_DEF) $(MODEL_SDC) \
-		$(VIEWS_WORK)/output_memory.log scripts/views/write_timing.tcl tools/derate_model_outputs.py flow/config.mk
+		$(VIEWS_WORK)/output_memory.log $(call stamp,views)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	VIEWS_LEFS="$(views_lefs)" \
 	VIEWS_LIBS="$(call views_libs,$*)" \
@@ -85,20 +92,22 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_WORK)/inserti
 	python3 tools/derate_model_outputs.py --sdc $(MODEL_SDC) \
 		$(VIEWS_WORK)/$(DESIGN)_$*.lib $(VIEWS_DIR)/$(DESIGN)_$*.lib
 
-# HAND-OFF SDC OF EACH MODE
+# HAND-OFF SDC OF EACH MODE AND CORNER
 # Written from the mode SDC as it stands, with the port budgets moved to the
-# clk pin by the insertion of every corner.
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc scripts/views/handoff_sdc.py \
-		$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/insertion_$(corner).txt)
-	mkdir -p $(@D)
-	python3 scripts/views/handoff_sdc.py handoff --mode $* \
-		$(foreach corner,$(VIEWS_CORNERS),--insertion $(corner)=$(VIEWS_WORK)/insertion_$(corner).txt) $< $@
+# clk pin by the insertion of that corner alone.
+define views_sdc_rule
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc: $(VIEWS_SDC_DIR)/$(DESIGN)_$(1).sdc $(call stamp,views) \
+		$(VIEWS_WORK)/insertion_$(2).txt
+	mkdir -p $$(@D)
+	python3 scripts/views/handoff_sdc.py handoff --mode $(1) --corner $(2) \
+		--insertion $(VIEWS_WORK)/insertion_$(2).txt $$< $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
 
 # ABSTRACT AND NETLIST
 # scripts/views/finish_abstract.py keeps the obstructions on M1 to M7 and
 # checks every pin's edge and layer against the die.
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(VIEWS_DEF) scripts/views/write_abstract.tcl \
-		scripts/views/finish_abstract.py scripts/views/lef_macro.py
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(VIEWS_DEF) $(call stamp,views)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	VIEWS_LEFS="$(views_lefs)" \
 	VIEWS_DEF=$(VIEWS_DEF) \
@@ -119,12 +128,13 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_GDS)
 abutment: $(VIEWS_FILES)
 	status=0; \
 	python3 scripts/abutment/check_join.py $(VIEWS_DIR)/$(DESIGN).lef || status=1; \
-	ABUTMENT_WORK=$(ABUTMENT_WORK) LAYPNR=$(LAYPNR) TIMER_THREADS=$(VIEWS_THREADS) \
+	ABUTMENT_WORK=$(ABUTMENT_WORK) ABUTMENT_SDC_DIR=$(VIEWS_SDC_DIR) LAYPNR=$(LAYPNR) TIMER_THREADS=$(VIEWS_THREADS) \
 		scripts/abutment/check.sh $(VIEWS_DIR) $(VIEWS_CORNERS) || status=1; \
 	exit $$status
 
 abutment-test: $(VIEWS_FILES)
 	LAYPNR=$(LAYPNR) TIMER_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) ABUTMENT_WORK=$(ABUTMENT_WORK) \
+	ABUTMENT_SDC_DIR=$(VIEWS_SDC_DIR) \
 	CONES_LIBS="$(call orfs_value,WC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)" \
 		tests/abutment/run.sh
 
