@@ -123,7 +123,7 @@ the report outputs.
      - 305.4 / -194.6
      - 340.3 / -159.7
    * - ``rst_n`` (input)
-     - 500 to the synchronizer, no hold check
+     - 500 to the synchronizer and 970 to ``rpt_tvalid``, no hold check
      - the same, latency ignored
      - the same, latency ignored
      - the same, latency ignored
@@ -203,9 +203,20 @@ Reset
 ``rst_n`` is asynchronous and synchronized inside. It must stay low for at
 least 8 cycles with ``clk`` running; the internal reset then lasts at least
 8 cycles. The report stream shares ``rst_n`` with the uplink control
-packer's input, as AXI4-Stream expects of ARESETn. A report cut by a reset
-is followed by a header (bit 31 set), which the packer must use to drop the
-partial packet. The behaviour cycle by cycle is in the interface document.
+packer's input as its ARESETn. A report cut by a reset is followed by a
+header (bit 31 set), which the packer must use to drop the partial packet.
+The behaviour cycle by cycle is in the interface document.
+
+From release 1.1, ``rpt_tvalid`` is gated by ``rst_n`` inside the macro, so
+it is low while ``rst_n`` is low without waiting for the internal reset.
+The Liberty models carry the arc from ``rst_n`` to ``rpt_tvalid``: 202 ps
+at SS, 138 ps at TT and 102 ps at FF in the ECO's sign-off timing (run
+r14). The macro was closed with this arc bounded by ``set_max_delay 970``
+from the launch edge, with ``rst_n`` at the mean clock arrival and the
+packer's 450 ps output budget, which leaves the arc about 230 ps at SS. A
+top that asserts ``rst_n`` from a register on ``clk`` and wants the packer
+to see ``rpt_tvalid`` low at the next edge must time the path through this
+arc like any other one-cycle path.
 
 Scan
 ====

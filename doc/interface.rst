@@ -391,6 +391,7 @@ The stream follows AXI4-Stream with only TDATA, TVALID, TLAST and TREADY.
        is 1
    * - reset
      - the only case in which ``rpt_tvalid`` falls before its beat has moved
+       (see `Reset`_)
 
 Beats already stored in the report FIFO (17 entries plus the output register,
 which hold two reports of up to 9 beats) leave on consecutive cycles while
@@ -453,8 +454,6 @@ run throughout.
      - ``rst_n`` sampled low
    * - 4
      - internal reset rises, and ingest takes no chain word from here on
-   * - 5
-     - ``rpt_tvalid`` is 0 at the latest from here on
    * - ``r``
      - ``rst_n`` sampled high, at least 8 cycles after cycle 0
    * - ``r + 4``
@@ -485,13 +484,14 @@ start state.
    * - report in progress and reports in the FIFO
      - lost, and the sequence number and both counts restart at 0
    * - ``rpt_tvalid``
-     - 0 from cycle 5 at the latest, until a new report is ready
+     - 0 in every cycle in which ``rst_n`` is low, from cycle 0, and then
+       until a new report is ready
    * - ``rpt_tready``
      - ignored while ``rpt_tvalid`` is 0
+   * - a beat waiting at reset
+     - never moves, also where ``rpt_tready`` is 1 in cycles 0 to 3
    * - a report cut by reset
-     - the packer sees the next header (bit 31 set) and can detect the cut.
-       The stream shares ``rst_n`` with the packer's input, as AXI4-Stream
-       expects of ARESETn
+     - the packer sees the next header (bit 31 set) and can detect the cut
    * - ``scan_out``
      - 0
    * - cycle ``r + 4``
@@ -500,3 +500,11 @@ start state.
 In shift mode (``test_mode`` at 1) the synchronizer is bypassed and ``rst_n``
 drives the distribution tree directly, so the internal reset follows ``rst_n``
 two cycles later.
+
+The packer takes ``rst_n`` as the stream's ARESETn, and AXI4-Stream requires
+TVALID to be low while ARESETn is low (AMBA AXI4-Stream Protocol
+Specification, section on clock and reset). The internal reset arrives only
+in cycle 4, so ``rpt_tvalid`` is gated by ``rst_n`` at the pin and falls
+within the arc from ``rst_n`` to ``rpt_tvalid`` of the timing models (202
+ps at SS, see the integration notes). This holds from release 1.1.
+Release 1.0 left ``rpt_tvalid`` at 1 until cycle 5 at the latest.

@@ -20,6 +20,76 @@ called for (the reset synchronizer's bypass, run r05). Later RTL changes need
 a reason from a report, a review or a failing test, and CI measures the
 bench's coverage from here on.
 
+Release 1.1 ECO
+===============
+
+Release 1.1 changes one behaviour at a port. The packer takes ``rst_n`` as
+the report stream's ARESETn, but release 1.0 kept ``rpt_tvalid`` at 1 until
+its internal reset arrived four cycles after ``rst_n`` fell. The change is
+made as an ECO on the release 1.0 layout, so 1.0 stays buildable as it was.
+
+- The RTL, bench and constraint changes are patches in ``eco/`` that
+  ``make eco-src`` applies to a copy of ``rtl/``, ``tb/`` and
+  ``constraints/`` in ``build/eco/src``.
+- In the RTL, ``rpt_tvalid`` is the report unit's valid ANDed with ``rst_n``
+  at the top. No register is added, so the pin follows ``rst_n`` within the
+  gate's arc, also before the clock's next edge.
+- ``eco/layout.tcl`` edits the routed release 1.0 database in
+  ``build/eco``. It places an AND2x2 in front of the output buffer of
+  ``rpt_tvalid`` and a BUFx4 beside the input buffer of ``rst_n``, which
+  drives the 100 um wire to the gate. The input buffer then sees one extra
+  pin, not the wire, and the path into the reset synchronizer keeps its
+  timing.
+- The same stage repairs hold, below. No cell of the start database moves.
+
+The arc from ``rst_n`` to ``rpt_tvalid`` is bounded by ``set_max_delay 970``.
+A port change is taken to arrive at the mean clock arrival, as every input
+budget assumes, and the packer needs ``rpt_tvalid`` 450 ps before its next
+edge, so the arc must fit in a period less 30 ps of setup uncertainty. The
+bound counts from the launch edge and ignores the capture side's insertion,
+which leaves the arc itself about 970 - 450 - 287 = 233 ps at SS. The
+ECO's arc is 202 ps there (run r14).
+
+Hold margin
+-----------
+
+Release 1.0 repaired hold only below 0 ps on the extracted layout, and left
++4.6 ps at FF on ``scan_in[1]`` into ``u_residual``. To size the margin we
+timed the macro alone and flat in the two-instance pair of the abutment
+check, at every corner, endpoint by endpoint (``scripts/abutment/context_hold.sh``,
+run r12).
+
+- Register endpoints lose at most 0.05 ps in context, and memory pins
+  nothing, because the whole clock tree is inside the macro and both ends of
+  every path share it.
+- Port paths lose up to 11.2 ps at FF, but only where the pair reads a net
+  that runs from a top-level port into an instance in two halves, which drops
+  the wire's resistance. Read whole, the same paths gain 0.3 to 2.4 ps.
+
+Context therefore costs the macro's paths nothing measurable, and the target
+is the 10 ps floor that the review asked for, on every endpoint, ports
+included. The ECO repairs to 12 ps at FF in its own timing, so that the gap
+between its extraction and sign-off's (0.3 ps on release 1.0) cannot take a
+path below 10 ps. A hold cell may not take a path's setup slack below the
+worst setup slack of release 1.0, so no setup margin is given away.
+
+.. list-table:: Targets of the ECO, in its sign-off configuration
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - ``hold_slack_ns``
+     - 0.010 at least
+     - the hold floor above
+   * - ``cells_added``
+     - 8 at most
+     - two cells for the gate and one delay cell for each end under 12 ps at
+       FF in release 1.0 (one), with room for a second cell on each path
+   * - ``[frozen]``
+     - ports, pins, pin order, outline, clock tree and placement
+     - no cell of release 1.0 may move or go, and the clock tree stays
+
 Parameters
 ==========
 
@@ -377,13 +447,12 @@ the clock-gate latch (one cycle) and clears every valid bit of every pipeline.
    * - configuration
      - cleared: the instance is disabled after reset
    * - ``rpt_tvalid``
-     - 0 from cycle 5 at the latest, and until a new report is ready
+     - 0 in every cycle in which ``rst_n`` is low, and then until a new
+       report is ready (release 1.1, see `Release 1.1 ECO`_)
    * - report in progress, reports in the FIFO
      - lost; the sequence number and both counts restart at 0
    * - a report packet cut by the reset
-     - the packer sees the next header (bit 31 set) and can detect it; the
-       stream shares ``rst_n`` with the packer's input, as AXI4-Stream expects
-       of ARESETn
+     - the packer sees the next header (bit 31 set) and can detect it
    * - first cycle after the internal reset ends
      - a configuration word and then a measurement word are accepted normally
 
