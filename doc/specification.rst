@@ -82,6 +82,9 @@ worst setup slack of release 1.0, so no setup margin is given away.
    * - ``hold_slack_ns``
      - 0.010 at least
      - the hold floor above
+   * - ``setup_slack_ns``
+     - 0.0238 at least
+     - release 1.0's worst setup slack, so none is given away
    * - ``cells_added``
      - 8 at most
      - two cells for the gate and one delay cell for each end under 12 ps at
