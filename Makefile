@@ -101,7 +101,7 @@ own-checks: eco eco-layout
 		SDC=constraints/$(DESIGN)_func.sdc CHECKS=build/checks CHECK_RTL="$(RTL_FILES)" || status=1; \
 	$(MAKE) --no-print-directory layout-checks LAYOUT=$(ECO_LAYOUT)/$(DESIGN) CONFIG=signoff/$(DESIGN)_eco.toml \
 		SDC=$(ECO_SRC)/constraints/$(DESIGN)_func.sdc CHECKS=$(ECO_WORK)/checks CHECK_RTL="$(ECO_RTL_FILES)" || status=1; \
-	$(MAKE) abutment abutment-test || status=1; \
+	$(MAKE) abutment abutment-test context-hold || status=1; \
 	$(MAKE) picture-test || status=1; \
 	for test in tests/own_checks/*/run.sh; do $$test || status=1; done; \
 	exit $$status

@@ -9,7 +9,9 @@ stood, and each was fixed in the specification before the RTL was written,
 except where the table says otherwise. The first full pass to GDS was then
 read against the requirements as a hand-off, which gave the cases F1 to F8
 in the second table; their fixes changed the floorplan, the constraints and
-the views, not the RTL. A test or run is named only if it
+the views, not the RTL. Release 1.0 was in turn read as a hand-off, which
+gave the cases G1 to G6 in the third table. G1 changed the behaviour at a
+port and was fixed by the release 1.1 ECO. A test or run is named only if it
 exists in this repository and passes; the others are listed as open.
 
 Model tests are in ``model/test_model.py`` and run with pytest. Bench runs
@@ -237,3 +239,68 @@ are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
        record edited; the README quotes the sign-off record.
      - ``scripts/regress_lanes.sh`` (latency 35,771 against 40,960 at N = 2)
 
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``rst_n`` falls while a beat waits (``rpt_tvalid`` 1, ``rpt_tready``
+       0). The internal reset rises in cycle 4, so ``rpt_tvalid`` stays 1 in
+       cycles 0 to 4 and a beat can move there, although the packer takes
+       ``rst_n`` as ARESETn and AXI4-Stream wants TVALID low during reset.
+     - high
+     - Release 1.1 ECO: ``rpt_tvalid`` gated by ``rst_n`` (``eco/rtl.patch``),
+       a gate and a buffer added to the 1.0 layout by ``eco/layout.tcl``,
+       the new arc bounded at 970 ps, and an ECO configuration with a
+       ``[frozen]`` table.
+     - bench patch ``eco/tb.patch`` (assertion at every edge and just after
+       ``rst_n`` falls, resets while a beat waits and during back-to-back
+       beats), failing on the 1.0 RTL and passing on 1.1 (run r13); run r14
+   * - G2
+     - Hold was repaired only below 0 ps on the extracted layout, leaving
+       +4.6 ps at FF on ``scan_in[1]`` and +14.4 ps at memory inputs, with
+       no run of what a path loses in context.
+     - medium
+     - The loss in context measured endpoint by endpoint (at most 0.05 ps on
+       registers), and hold repaired at FF to 12 ps in the ECO's timing for
+       a 10 ps floor, with setup held at release 1.0's figure.
+     - ``scripts/abutment/context_hold.sh`` (run r12); ECO goals
+       ``hold_slack_ns`` and ``setup_slack_ns`` (run r14)
+   * - G3
+     - One hand-off SDC per mode took input ``-max`` from the FF arrival
+       and ``-min`` from the SS one, so a top timed at either corner was
+       asked for about 100 ps more than the macro needs, and the macro's own
+       paths were timed too kindly.
+     - medium
+     - One hand-off SDC per mode and corner, each from its own corner's
+       mean arrival, with the comment corrected.
+     - ``make abutment`` (reads each corner's files in both modes);
+       ``tests/abutment`` (the SS files used at FF fail); run r15
+   * - G4
+     - The integration notes gave mean clock arrivals of 258.1, 194.6 and
+       159.7 ps and the clock check 267.0, 200.3 and 163.8 ps for one
+       layout, and no record quoted the first set.
+     - medium
+     - One definition in the hand-off (from an ideal edge at the ``clk``
+       pin); the notes say that the clock check counts from the input of
+       the constraints' driver on ``clk``.
+     - run r15 (both log lines)
+   * - G5
+     - The README called the equivalence proved, while ``rtl`` rests on
+       random runs for 2,316 of 60,201 points, and quoted figures from CI
+       that no run record holds.
+     - low
+     - The README row worded as the run reads, the kinds of the unproved
+       points listed, and every figure quoted from a recorded run.
+     - README against runs r14 to r17
+   * - G6
+     - The README picture was 1.4 MB with every layer drawn.
+     - low
+     - A 30 kB picture of the memories, cell density, pins, clock trunk and
+       straps.
+     - ``tests/picture`` (empty drawings refused); the README
