@@ -22,7 +22,7 @@ VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
 	$(VIEWS_SDC_FILES)
 
-.PHONY: views views-abstract views-ss views-tt views-ff views-sdc abutment abutment-test clean-views
+.PHONY: views views-abstract views-ss views-tt views-ff views-sdc abutment abutment-test context-hold clean-views
 
 views: $(VIEWS_FILES)
 	@cat $(VIEWS_WORK)/abstract_check.log $(VIEWS_WORK)/output_memory.log
@@ -131,6 +131,14 @@ abutment: $(VIEWS_FILES)
 	ABUTMENT_WORK=$(ABUTMENT_WORK) ABUTMENT_SDC_DIR=$(VIEWS_SDC_DIR) LAYPNR=$(LAYPNR) TIMER_THREADS=$(VIEWS_THREADS) \
 		scripts/abutment/check.sh $(VIEWS_DIR) $(VIEWS_CORNERS) || status=1; \
 	exit $$status
+
+# HOLD IN CONTEXT
+# Every endpoint's hold slack alone and in the pair, with the port nets read
+# whole, since the pair's reading in halves drops their resistance.
+context-hold: $(VIEWS_FILES)
+	CONTEXT_WORK=$(ABUTMENT_WORK)/context CONTEXT_MODE_SDC=$(VIEWS_SDC_DIR)/$(DESIGN)_func.sdc CONTEXT_PORT_NETS=whole \
+	LAYPNR=$(LAYPNR) TIMER_THREADS=$(VIEWS_THREADS) \
+		scripts/abutment/context_hold.sh $(VIEWS_DIR) $(VIEWS_CORNERS)
 
 abutment-test: $(VIEWS_FILES)
 	LAYPNR=$(LAYPNR) TIMER_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) ABUTMENT_WORK=$(ABUTMENT_WORK) \
