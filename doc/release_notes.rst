@@ -2,6 +2,110 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 is the hand-off. It is release 1.0 with one functional ECO and
+corrections to the views and records, from the review of release 1.0
+(design review, cases G1 to G6).
+
+* ``rpt_tvalid`` is 0 in every cycle in which ``rst_n`` is low. Release 1.0
+  kept it at 1 for up to five cycles, while the packer, which takes
+  ``rst_n`` as ARESETn, requires TVALID low. The change is an AND gate with
+  ``rst_n`` at the top, made as a patch in ``eco/`` and placed on the
+  release 1.0 layout by ``eco/layout.tcl``, with a buffer for its ``rst_n``.
+  The new arc from ``rst_n`` to ``rpt_tvalid`` is in the Liberty models and
+  bounded in the constraints.
+* Hold is repaired at FF to a floor of 10 ps on every endpoint (12 ps in
+  the ECO's own timing), after run r12 showed that the macro's paths lose
+  at most 0.05 ps when timed flat with a neighbour.
+* The hand-off SDC comes in one file per mode and corner, each from its own
+  corner's mean clock arrival, and the hand-off gives that arrival one
+  definition.
+* The README quotes every figure from a recorded run and words the
+  equivalence check as it reads, and its picture is a small one.
+
+No cell of release 1.0 moved. The ECO added three cells and rerouted six
+nets. Release 1.0 still builds from the same commit: ``make eco`` rebuilds
+its final layout in ``build/flow/eco`` and ``signoff run
+signoff/kangaroo_csi.toml`` signs it off.
+
+Views of release 1.1
+--------------------
+
+``make views`` writes them into ``build/views/handoff/`` from the ECO's
+layout and constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - LEF abstract
+     - ``kangaroo_csi.lef``
+   * - Liberty models at SS, TT and FF
+     - ``kangaroo_csi_ss.lib``, ``kangaroo_csi_tt.lib``, ``kangaroo_csi_ff.lib``
+   * - netlist without physical-only cells
+     - ``kangaroo_csi.v``
+   * - parasitics for each corner
+     - ``kangaroo_csi_ss.spef``, ``kangaroo_csi_tt.spef``, ``kangaroo_csi_ff.spef``
+   * - layout
+     - ``kangaroo_csi.gds``
+   * - constraints of each mode and corner
+     - ``kangaroo_csi_func_ss.sdc`` to ``kangaroo_csi_func_ff.sdc``,
+       ``kangaroo_csi_shift_ss.sdc`` to ``kangaroo_csi_shift_ff.sdc``
+
+Before and after
+----------------
+
+.. list-table:: Release 1.0 (run r11) against release 1.1 (run r14)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - ``rpt_tvalid`` with ``rst_n`` low
+     - 1 for up to cycles 0 to 4
+     - 0 from cycle 0 (arc 202 ps at SS)
+   * - setup, worst of both modes and three corners
+     - +23.8 ps
+     - +23.8 ps
+   * - hold, worst of both modes and three corners
+     - +4.6 ps (FF, ``scan_in[1]``)
+     - +11.9 ps (FF, a scan hop in ``u_mgs``)
+   * - cells placed
+     - 114,800
+     - 114,803
+   * - hand-off SDC files
+     - 2, one per mode
+     - 6, one per mode and corner
+   * - sign-off verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks (``frozen`` and the ECO's goals included)
+
+Known limitations of release 1.1
+--------------------------------
+
+Those of release 1.0 below still hold, with these changes and additions.
+
+* ``csi_report`` still sees ``rpt_tready`` in cycles 0 to 3 of a reset and
+  may pop a beat that the pin no longer offers. The internal reset clears
+  the report FIFO in cycle 4 of any reset of legal length, so no beat is
+  lost that the reset would not clear; a shorter ``rst_n`` pulse is not
+  tested.
+* The arc from ``rst_n`` to ``rpt_tvalid`` is combinational. The top must
+  time it into the packer, as the integration notes say.
+* No mutant of the sign-off command was drawn on the new gate. The bench's
+  run on the release 1.0 RTL (run r13) is what shows that it matters.
+* The ``rtl`` equivalence check rests on 20,000 random cycles for 2,304 of
+  60,201 compare points, all registers behind the split multipliers and
+  their sums; the rest is proved, and ``equiv`` proves the netlist equal to
+  the synthesized ECO RTL. The equivalence tool found no verdict on the
+  final netlist within its budget (run r14).
+* Setup in shift mode fell from +6.53 ns to +3.77 ns, on the new arc
+  under the shift budgets of 3 ns at each side. It is not a path of the
+  functional clock.
+
 Release 1.0
 ===========
 
@@ -12,7 +116,7 @@ sign-off run read SIGNOFF PASS and whose own checks all passed. The
 release bars passed on the same build (run r10).
 
 Views
-=====
+-----
 
 ``make views`` writes them into ``build/views/handoff/``; the integration
 notes describe each file and how to use it.
@@ -36,7 +140,7 @@ notes describe each file and how to use it.
      - ``kangaroo_csi_func.sdc``, ``kangaroo_csi_shift.sdc``
 
 Figures
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +198,7 @@ Figures
      - r09
 
 Known limitations
-=================
+-----------------
 
 * The macro places 114,800 standard cells, against the requirements'
   estimate of about 50,000. The planned size is the measured one; N = 2, the
@@ -118,7 +222,7 @@ Known limitations
   view.
 
 Pending rows
-============
+------------
 
 ``signoff/pending`` holds one row, under a key of the project's own:
 

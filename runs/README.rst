@@ -8,7 +8,7 @@ ideal clocks and placement parasitics. Routed runs are timed on extracted
 parasitics, and their hold figure is at FF. Overflow counts the gcell edges
 over the global router's adjusted capacity, and DRC the router's own
 markers. Area is the placed standard-cell and memory area from the flow's
-report.
+report. A dash stands where a run measured nothing of that kind.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +112,61 @@ report.
      - 0
      - 23,604
      - `r10_release.rst`_
+   * - r11
+     - release 1.0 whole sign-off run again, recorded; SIGNOFF PASS
+     - +23.8
+     - 0
+     - +4.6 (FF)
+     - 6 edges
+     - 0
+     - 23,604
+     - `r11_record_1v0.rst`_
+   * - r12
+     - release 1.0 views timed alone and as two abutted instances
+     - -
+     - -
+     - +13.76 (FF, registers); loss 0.05 at most
+     - -
+     - -
+     - -
+     - `r12_context_hold.rst`_
+   * - r13
+     - release 1.1 bench on the 1.0 RTL (fails) and on the 1.1 copy
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r13_reset_valid_bench.rst`_
+   * - r14
+     - release 1.1 ECO on r11's layout, four stage attempts; whole sign-off
+       run, recorded; @R14VERDICT@
+     - +23.8
+     - 0
+     - @R14HOLD@
+     - none in the incremental routing
+     - 0
+     - 23,604
+     - `r14_eco.rst`_
+   * - r15
+     - release 1.1 hand-off views, abutment with a SDC per corner
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r15_views_1v1.rst`_
+   * - r16
+     - lane regression and floorplan check of release 1.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r16_lanes_floorplan.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -123,3 +178,9 @@ report.
 .. _r08_signoff_4to1.rst: r08_signoff_4to1.rst
 .. _r09_clean_signoff.rst: r09_clean_signoff.rst
 .. _r10_release.rst: r10_release.rst
+.. _r11_record_1v0.rst: r11_record_1v0.rst
+.. _r12_context_hold.rst: r12_context_hold.rst
+.. _r13_reset_valid_bench.rst: r13_reset_valid_bench.rst
+.. _r14_eco.rst: r14_eco.rst
+.. _r15_views_1v1.rst: r15_views_1v1.rst
+.. _r16_lanes_floorplan.rst: r16_lanes_floorplan.rst

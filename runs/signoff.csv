@@ -15,3 +15,19 @@ kangaroo_csi,setup_slack_ns,0.023808
 kangaroo_csi,synth_cells,102733
 kangaroo_csi,timed_endpoints,100680
 kangaroo_csi,wire_length_um,654623
+kangaroo_csi-eco,bench_cycles,74685
+kangaroo_csi-eco,bench_latency_cycles,18340
+kangaroo_csi-eco,bench_report_cycles,18483
+kangaroo_csi-eco,cell_area_um2,17264.5
+kangaroo_csi-eco,core_area_um2,42447.6
+kangaroo_csi-eco,die_area_um2,43697.7
+kangaroo_csi-eco,excepted_endpoints,7
+kangaroo_csi-eco,exceptions,6
+kangaroo_csi-eco,hold_slack_ns,0.011912
+kangaroo_csi-eco,max_delays_ns,1.47
+kangaroo_csi-eco,period_ns,1
+kangaroo_csi-eco,power_mw,57.5369
+kangaroo_csi-eco,setup_slack_ns,0.023808
+kangaroo_csi-eco,synth_cells,102640
+kangaroo_csi-eco,timed_endpoints,100680
+kangaroo_csi-eco,wire_length_um,654726
