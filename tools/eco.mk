@@ -92,3 +92,26 @@ $(ECO_LAYOUT)/eco.done: $(FLOW_WORK)/eco.done $(ECO_SDC) $(call stamp,eco_layout
 	cp $(ECO_RESULTS)/6_final.def $(ECO_LAYOUT)/$(DESIGN).def
 	cp $(ECO_RESULTS)/6_final.v $(ECO_LAYOUT)/$(DESIGN).v
 	touch $@
+
+# EQUIVALENCE OF THE ECO
+# eqcheck proves the ECO's final netlist equal to the patched RTL, with the
+# settings of tools/eqcheck.mk. The reference has its own checksum file, so
+# that the release 1.0 reference is left as it is.
+ECO_EQ_DIR = $(ECO_WORK)/equivalence
+
+STAMP_INPUTS_eco_eq_reference = tools/eqcheck.mk tools/eco.mk flow/config.mk
+
+$(ECO_EQ_DIR)/reference.v: $(ECO_RTL_FILES) $(call stamp,eco_eq_reference)
+	mkdir -p $(@D)
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) \
+		$(addprefix --remove-port ,$(EQ_REMOVED_OUTPUTS)) --threads $(EQ_THREADS) \
+		--findings $@.findings -o $@ $(ECO_RTL_FILES) > $(ECO_EQ_DIR)/reference.log 2>&1 \
+		|| (tail -20 $(ECO_EQ_DIR)/reference.log; exit 1)
+
+.PHONY: eco-equivalence
+
+eco-equivalence: $(ECO_EQ_DIR)/reference.v $(ECO_LAYOUT)/eco.done $(ECO_NETLIST)
+	EQCHECK=$(EQCHECK) EQ_TOP=$(DESIGN) EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) \
+	EQ_CLOCKS="$(EQ_CLOCKS)" EQ_CONSTANTS="$(EQ_CONSTANTS)" \
+	EQ_REMOVED_OUTPUTS="$(EQ_REMOVED_OUTPUTS)" EQ_LIBS="$(EQ_LIBS)" \
+		tools/eqcheck_run.sh $(ECO_EQ_DIR)/run $(ECO_EQ_DIR)/reference.v $(ECO_LAYOUT)/$(DESIGN).v $(ECO_SYNTH)/stages
