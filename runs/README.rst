@@ -141,10 +141,10 @@ report. A dash stands where a run measured nothing of that kind.
      - `r13_reset_valid_bench.rst`_
    * - r14
      - release 1.1 ECO on r11's layout, four stage attempts; whole sign-off
-       run, recorded; @R14VERDICT@
+       run, recorded; SIGNOFF PASS
      - +23.8
      - 0
-     - @R14HOLD@
+     - +11.9 (FF)
      - none in the incremental routing
      - 0
      - 23,604
