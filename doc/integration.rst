@@ -11,8 +11,8 @@ named in the release notes unless a run is given.
 Hand-off views
 ==============
 
-``make views`` writes the views from the final layout into
-``build/views/handoff/``:
+``make views`` writes the views of release 1.1, from the ECO's final
+layout and constraints, into ``build/views/handoff/``:
 
 .. list-table::
    :header-rows: 1
