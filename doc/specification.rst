@@ -69,8 +69,10 @@ run r12).
 Context therefore costs the macro's paths nothing measurable, and the target
 is the 10 ps floor that the review asked for, on every endpoint, ports
 included. The ECO repairs to 12 ps at FF in its own timing, so that the gap
-between its extraction and sign-off's (0.3 ps on release 1.0) cannot take a
-path below 10 ps. A hold cell may not take a path's setup slack below the
+between its timing and sign-off's cannot take a path below 10 ps. That gap
+was 0.3 ps on release 1.0's worst path. On release 1.1 sign-off reads
+11.9 ps on a scan hop that the ECO's timing puts at 13.8 ps or more (run
+r14). A hold cell may not take a path's setup slack below the
 worst setup slack of release 1.0, so no setup margin is given away.
 
 .. list-table:: Targets of the ECO, in its sign-off configuration
