@@ -67,7 +67,7 @@ run r12).
   the wire's resistance. Read whole, the same paths gain 0.3 to 2.4 ps.
 
 Context therefore costs the macro's paths nothing measurable, and the target
-is the 10 ps floor that the review asked for, on every endpoint, ports
+is the 10 ps floor of the design review (case G2) on every endpoint, ports
 included. The ECO repairs to 12 ps at FF in its own timing, so that the gap
 between its timing and sign-off's cannot take a path below 10 ps. That gap
 was 0.3 ps on release 1.0's worst path. On release 1.1 sign-off reads
