@@ -167,6 +167,16 @@ report. A dash stands where a run measured nothing of that kind.
      - -
      - -
      - `r16_lanes_floorplan.rst`_
+   * - r17
+     - ``make signoff`` of both releases from a clean checkout; SIGNOFF PASS
+       twice, own checks pass
+     - +23.8
+     - 0
+     - +11.9 (FF, 1.1); +4.6 (1.0)
+     - as r11 and r14
+     - 0
+     - 23,604
+     - `r17_clean_signoff.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -184,3 +194,4 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r14_eco.rst: r14_eco.rst
 .. _r15_views_1v1.rst: r15_views_1v1.rst
 .. _r16_lanes_floorplan.rst: r16_lanes_floorplan.rst
+.. _r17_clean_signoff.rst: r17_clean_signoff.rst
