@@ -25,8 +25,12 @@ corrections to the views and records, from the review of release 1.0
 * The README quotes every figure from a recorded run and words the
   equivalence check as it reads, and its picture is a small one.
 
-No cell of release 1.0 moved. The ECO added three cells and rerouted six
-nets. Release 1.0 still builds from the same commit: ``make eco`` rebuilds
+``make signoff`` from a clean checkout of commit 0ac4576 rebuilt release 1.0
+byte for byte and the ECO on it, and both configurations read SIGNOFF PASS,
+with every own check passing (run r17). The release bars passed on the
+ECO's build (run r18). The figures below come from the recorded run r14,
+which r17 matched. No cell of release 1.0 moved. The ECO added three cells
+and rerouted six nets. Release 1.0 still builds from the same commit: ``make eco`` rebuilds
 its final layout in ``build/flow/eco`` and ``signoff run
 signoff/kangaroo_csi.toml`` signs it off.
 

@@ -177,6 +177,15 @@ report. A dash stands where a run measured nothing of that kind.
      - 0
      - 23,604
      - `r17_clean_signoff.rst`_
+   * - r18
+     - release bars on r17's ECO build; SIGNOFF PASS
+     - +23.8
+     - 0
+     - +11.9 (FF)
+     - as r14
+     - 0
+     - 23,604
+     - `r18_release_eco.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -195,3 +204,4 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r15_views_1v1.rst: r15_views_1v1.rst
 .. _r16_lanes_floorplan.rst: r16_lanes_floorplan.rst
 .. _r17_clean_signoff.rst: r17_clean_signoff.rst
+.. _r18_release_eco.rst: r18_release_eco.rst
