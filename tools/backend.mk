@@ -56,16 +56,16 @@ $(FLOW_WORK)/final.png: $(FLOW_WORK)/final.done $(call stamp,picture)
 # corners and repairs what fails. With nothing to repair it writes nothing,
 # and the final layout is the ECO's result as it stands. Otherwise its DEF
 # goes through the flow's GDS merge as the variant eco.
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
-ECO_DIR     = $(FLOW_WORK)/eco
+FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
+FLOW_ECO_DIR     = $(FLOW_WORK)/eco
 ECO_SETUP_TARGET ?= 0
 ECO_HOLD_TARGET  ?= 0
 
 STAMP_INPUTS_eco = flow/eco.tcl flow/gds_pins.py flow/rc.tcl constraints/kangaroo_csi_flow.sdc constraints/kangaroo_csi_func.sdc
 
 $(FLOW_WORK)/eco.done: $(FLOW_WORK)/final.done $(call stamp,eco)
-	rm -rf $(ECO_RESULTS) $(ECO_DIR) $(FLOW_DEFS)/7_eco.def
-	mkdir -p $(ECO_RESULTS) $(ECO_DIR) $(FLOW_WORK)/logs/asap7/$(DESIGN)/eco
+	rm -rf $(FLOW_ECO_RESULTS) $(FLOW_ECO_DIR) $(FLOW_DEFS)/7_eco.def
+	mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_ECO_DIR) $(FLOW_WORK)/logs/asap7/$(DESIGN)/eco
 	ECO_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
 	ECO_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)" \
 	PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) \
@@ -82,21 +82,21 @@ $(FLOW_WORK)/eco.done: $(FLOW_WORK)/final.done $(call stamp,eco)
 	FLOW_DIR=$(CURDIR)/flow \
 	ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
 	ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb \
-	ECO_SPEF=$(ECO_DIR)/$(DESIGN).spef \
-	ECO_DRC_REPORT=$(ECO_DIR)/route_drc.rpt \
-	ECO_OUTPUT_DB=$(ECO_RESULTS)/6_final.odb \
-	ECO_OUTPUT_DEF=$(ECO_RESULTS)/6_final.def \
-	ECO_OUTPUT_NETLIST=$(ECO_RESULTS)/6_final.v \
-		$(LAYPNR) -threads $(THREADS) -exit flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -20 $(ECO_DIR)/eco.log; exit 1)
-	grep -E "FLW-096" $(ECO_DIR)/eco.log
-	if [ -f $(ECO_RESULTS)/6_final.def ]; then \
+	ECO_SPEF=$(FLOW_ECO_DIR)/$(DESIGN).spef \
+	ECO_DRC_REPORT=$(FLOW_ECO_DIR)/route_drc.rpt \
+	ECO_OUTPUT_DB=$(FLOW_ECO_RESULTS)/6_final.odb \
+	ECO_OUTPUT_DEF=$(FLOW_ECO_RESULTS)/6_final.def \
+	ECO_OUTPUT_NETLIST=$(FLOW_ECO_RESULTS)/6_final.v \
+		$(LAYPNR) -threads $(THREADS) -exit flow/eco.tcl > $(FLOW_ECO_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_ECO_DIR)/eco.log; exit 1)
+	grep -E "FLW-096" $(FLOW_ECO_DIR)/eco.log
+	if [ -f $(FLOW_ECO_RESULTS)/6_final.def ]; then \
 		$(ORFS) FLOW_VARIANT=eco do-gds && \
-		klayout -zz -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_DIR)/$(DESIGN).gds \
-			-r flow/gds_pins.py > $(ECO_DIR)/gds_pins.log 2>&1 && \
-		cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/$(DESIGN).def && \
-		cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/$(DESIGN).v && \
-		cp $(ECO_RESULTS)/6_final.def $(FLOW_DEFS)/7_eco.def; \
+		klayout -zz -rd input=$(FLOW_ECO_RESULTS)/6_final.gds -rd output=$(FLOW_ECO_DIR)/$(DESIGN).gds \
+			-r flow/gds_pins.py > $(FLOW_ECO_DIR)/gds_pins.log 2>&1 && \
+		cp $(FLOW_ECO_RESULTS)/6_final.def $(FLOW_ECO_DIR)/$(DESIGN).def && \
+		cp $(FLOW_ECO_RESULTS)/6_final.v $(FLOW_ECO_DIR)/$(DESIGN).v && \
+		cp $(FLOW_ECO_RESULTS)/6_final.def $(FLOW_DEFS)/7_eco.def; \
 	else \
-		cp $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(ECO_DIR)/; \
+		cp $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(FLOW_ECO_DIR)/; \
 	fi
 	touch $@

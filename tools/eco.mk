@@ -7,7 +7,7 @@ ECO_SRC       = $(ECO_WORK)/src
 ECO_SYNTH     = $(ECO_WORK)/synth
 ECO_LAYOUT    = $(ECO_WORK)/layout
 ECO_ORFS      = $(ECO_WORK)/orfs
-ECO_RESULTS   = $(ECO_ORFS)/results/asap7/$(DESIGN)/base
+ECO_LAYOUT_RESULTS = $(ECO_ORFS)/results/asap7/$(DESIGN)/base
 ECO_NETLIST   = $(ECO_SYNTH)/$(DESIGN).v
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
@@ -54,13 +54,13 @@ $(ECO_NETLIST): $(ECO_RTL_FILES) $(ECO_SDC) $(call stamp,eco_synth)
 
 # The start is the release 1.0 database as its own ECO stage left it: the
 # routed one, or that stage's repair where it made one.
-STAMP_INPUTS_eco_layout = eco/layout.tcl flow/rc.tcl flow/gds_pins.py tools/eco.mk
+STAMP_INPUTS_eco_layout = eco/layout.tcl tools/eco_hold_repair.tcl flow/rc.tcl flow/gds_pins.py tools/eco.mk
 
 $(ECO_LAYOUT)/eco.done: $(FLOW_WORK)/eco.done $(ECO_SDC) $(call stamp,eco_layout)
 	rm -rf $(ECO_LAYOUT) $(ECO_ORFS)
-	mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS) $(ECO_ORFS)/logs/asap7/$(DESIGN)/base
+	mkdir -p $(ECO_LAYOUT) $(ECO_LAYOUT_RESULTS) $(ECO_ORFS)/logs/asap7/$(DESIGN)/base
 	start=$(FLOW_RESULTS)/6_final.odb; \
-	if [ -f $(FLOW_WORK)/results/asap7/$(DESIGN)/eco/6_final.odb ]; then start=$(FLOW_WORK)/results/asap7/$(DESIGN)/eco/6_final.odb; fi; \
+	if [ -f $(FLOW_ECO_RESULTS)/6_final.odb ]; then start=$(FLOW_ECO_RESULTS)/6_final.odb; fi; \
 	ECO_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
 	ECO_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)" \
 	PLATFORM_DIR=$(call orfs_value,PLATFORM_DIR) \
@@ -74,23 +74,24 @@ $(ECO_LAYOUT)/eco.done: $(FLOW_WORK)/eco.done $(ECO_SDC) $(call stamp,eco_layout
 	MIN_CLK_ROUTING_LAYER=$(call orfs_value,MIN_CLK_ROUTING_LAYER) \
 	ECO_FUNC_SDC=$(ECO_SRC)/constraints/kangaroo_csi_func.sdc \
 	ECO_HOLD_TARGET=$(ECO_HOLD_TARGET_PS) \
+	ECO_HOLD_REPAIR_TCL=$(CURDIR)/tools/eco_hold_repair.tcl \
 	ECO_GATE_CELL=$(ECO_GATE_CELL) \
 	ECO_BRANCH_CELL=$(ECO_BRANCH_CELL) \
 	ECO_START_DB=$$start \
 	ECO_SPEF=$(ECO_LAYOUT)/$(DESIGN).spef \
 	ECO_DRC_REPORT=$(ECO_LAYOUT)/route_drc.rpt \
-	ECO_OUTPUT_DB=$(ECO_RESULTS)/6_final.odb \
-	ECO_OUTPUT_DEF=$(ECO_RESULTS)/6_final.def \
-	ECO_OUTPUT_NETLIST=$(ECO_RESULTS)/6_final.v \
+	ECO_OUTPUT_DB=$(ECO_LAYOUT_RESULTS)/6_final.odb \
+	ECO_OUTPUT_DEF=$(ECO_LAYOUT_RESULTS)/6_final.def \
+	ECO_OUTPUT_NETLIST=$(ECO_LAYOUT_RESULTS)/6_final.v \
 		$(LAYPNR) -threads $(THREADS) -exit eco/layout.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || (tail -20 $(ECO_LAYOUT)/eco.log; exit 1)
 	grep -E "FLW-097" $(ECO_LAYOUT)/eco.log
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 		WORK_HOME=$(ECO_ORFS) FLOW_VARIANT=base do-gds > $(ECO_LAYOUT)/gds_merge.log 2>&1 \
 		|| (tail -20 $(ECO_LAYOUT)/gds_merge.log; exit 1)
-	klayout -zz -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_LAYOUT)/$(DESIGN).gds \
+	klayout -zz -rd input=$(ECO_LAYOUT_RESULTS)/6_final.gds -rd output=$(ECO_LAYOUT)/$(DESIGN).gds \
 		-r flow/gds_pins.py > $(ECO_LAYOUT)/gds_pins.log 2>&1 || (tail -5 $(ECO_LAYOUT)/gds_pins.log; exit 1)
-	cp $(ECO_RESULTS)/6_final.def $(ECO_LAYOUT)/$(DESIGN).def
-	cp $(ECO_RESULTS)/6_final.v $(ECO_LAYOUT)/$(DESIGN).v
+	cp $(ECO_LAYOUT_RESULTS)/6_final.def $(ECO_LAYOUT)/$(DESIGN).def
+	cp $(ECO_LAYOUT_RESULTS)/6_final.v $(ECO_LAYOUT)/$(DESIGN).v
 	touch $@
 
 # EQUIVALENCE OF THE ECO
