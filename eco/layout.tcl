@@ -49,7 +49,7 @@ proc report_hold_endpoints {label target} {
     foreach bound {0 5 10 15 20} {
         dict set counts $bound 0
     }
-    set paths [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $target]
+    set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $target]
     foreach path $paths {
         set slack [sta::time_sta_ui [$path slack]]
         foreach bound {0 5 10 15 20} {
@@ -92,7 +92,7 @@ foreach net [$block getNets] {
 # design had, so that no setup margin is given away.
 global_route -start_incremental
 utl::info FLW 975 "Hold repair to $::env(ECO_HOLD_TARGET) ps, keeping setup at [format %.1f $setup_before] ps or more."
-repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET) -setup_margin $setup_before -hold_missed_only -skip_cell_moves -verbose
+source $::env(ECO_HOLD_REPAIR_TCL)
 
 # REPORT VALID GATE
 # rpt_tvalid leaves through its output buffer. The gate goes in front of that
@@ -209,5 +209,5 @@ write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $:
 extract $::env(ECO_SPEF)
 report_state "After the ECO"
 report_hold_endpoints "After the ECO" $::env(ECO_HOLD_TARGET)
-report_checks -from [get_ports rst_n] -to [get_ports rpt_tvalid] -path_delay max -corner slow -digits 1
-report_checks -from [get_ports rst_n] -to [get_ports rpt_tvalid] -path_delay min -corner fast -digits 1
+report_checks -from [get_ports rst_n] -to [get_ports rpt_tvalid] -path_delay max -scenes slow -digits 1
+report_checks -from [get_ports rst_n] -to [get_ports rpt_tvalid] -path_delay min -scenes fast -digits 1
