@@ -20,10 +20,10 @@
  set_input_delay {*}$outside 0 [get_ports rst_n]
  set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 +# rst_n also holds rpt_tvalid low through a gate, with no register between
-+# the pins. The arc is bounded as a path of one cycle into the packer's
-+# 450 ps output budget, so a period less the setup uncertainty. The bound
-+# leaves out the capture side's clock insertion, which makes it tighter than
-+# a clocked check by the mean clock arrival.
++# the pins. For rst_n launched by a clk register, the packer's 450 ps budget
++# and the setup uncertainty leave 520 ps for that register's own delay and
++# the arc. The launch counts the mean clock arrival at the reference
++# register, which is the share that the driving register gets.
 +set_max_delay 970 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports rpt_tvalid]
  # The flow keeps the hold check, because in shift mode rst_n is timed as a
  # synchronous input and its paths need the hold repair.
