@@ -484,12 +484,14 @@ start state.
    * - report in progress and reports in the FIFO
      - lost, and the sequence number and both counts restart at 0
    * - ``rpt_tvalid``
-     - 0 in every cycle in which ``rst_n`` is low, from cycle 0, and then
-       until a new report is ready
+     - 0 in every cycle in which ``rst_n`` is low, from cycle 0 where
+       ``rst_n`` meets the condition below, and then until a new report is
+       ready
    * - ``rpt_tready``
      - ignored while ``rpt_tvalid`` is 0
    * - a beat waiting at reset
-     - never moves, also where ``rpt_tready`` is 1 in cycles 0 to 3
+     - never moves, also where ``rpt_tready`` is 1 in cycles 0 to 3, under
+       the same condition
    * - a report cut by reset
      - the packer sees the next header (bit 31 set) and can detect the cut
    * - ``scan_out``
@@ -505,6 +507,22 @@ The packer takes ``rst_n`` as the stream's ARESETn, and AXI4-Stream requires
 TVALID to be low while ARESETn is low (AMBA AXI4-Stream Protocol
 Specification, section on clock and reset). The internal reset arrives only
 in cycle 4, so ``rpt_tvalid`` is gated by ``rst_n`` at the pin and falls
-within the arc from ``rst_n`` to ``rpt_tvalid`` of the timing models (202
-ps at SS, see the integration notes). This holds from release 1.1.
-Release 1.0 left ``rpt_tvalid`` at 1 until cycle 5 at the latest.
+within the arc from ``rst_n`` to ``rpt_tvalid`` of the timing models (see the
+integration notes). This holds from release 1.1. Release 1.0 left
+``rpt_tvalid`` at 1 until cycle 5 at the latest.
+
+The gate has no register, so ``rpt_tvalid`` is 0 at the edge of cycle 0, as
+the packer samples it, only when ``rst_n`` falls early enough in the cycle
+before:
+
+- Where ``rst_n`` is driven from a register clocked by ``clk`` on the tree
+  that is balanced to the macro's clock, and that register's clock-to-output
+  and wire to the pin take no longer than the macro's mean clock arrival, the
+  promise holds at every corner. The integration flow times this path
+  through the arc of the timing model. The specification derives the bound
+  in its section "Reset promise at the report port".
+- Any other ``rst_n`` (a reset controller, a pad or another clock) can fall
+  close enough to an edge that the macro takes that edge as cycle 0 while
+  the packer still captures ``rpt_tvalid`` at 1. The packer must then take
+  ARESETn low asynchronously, as AXI4-Stream allows, and take no beat at an
+  edge at which ``rst_n`` is already low.

@@ -42,13 +42,8 @@ made as an ECO on the release 1.0 layout, so 1.0 stays buildable as it was.
   timing.
 - The same stage repairs hold, below. No cell of the start database moves.
 
-The arc from ``rst_n`` to ``rpt_tvalid`` is bounded by ``set_max_delay 970``.
-A port change is taken to arrive at the mean clock arrival, as every input
-budget assumes, and the packer needs ``rpt_tvalid`` 450 ps before its next
-edge, so the arc must fit in a period less 30 ps of setup uncertainty. The
-bound counts from the launch edge and ignores the capture side's insertion,
-which leaves the arc itself about 970 - 450 - 287 = 233 ps at SS. The
-ECO's arc is 202 ps there (run r14).
+The arc from ``rst_n`` to ``rpt_tvalid`` is bounded by ``set_max_delay 970``,
+which `Reset promise at the report port`_ derives.
 
 Hold margin
 -----------
@@ -94,6 +89,76 @@ worst setup slack of release 1.0, so no setup margin is given away.
    * - ``[frozen]``
      - ports, pins, pin order, outline, clock tree and placement
      - no cell of release 1.0 may move or go, and the clock tree stays
+
+Release 1.2
+===========
+
+Release 1.2 corrects what release 1.1 hands over. The layout, the netlist
+and the timing models are those of release 1.1, and its final DEF is
+byte-equal to release 1.1's. What changed is the reset promise at the report
+port, the hand-off constraints of ``rst_n``, the build's result folders, the
+ECO's hold-repair call and the record of the claims.
+
+Reset promise at the report port
+--------------------------------
+
+The synchronizer takes as cycle 0 the first edge at which its first stage
+samples ``rst_n`` low. The packer captures ``rpt_tvalid`` at the same edge,
+with its clock at the macro's mean clock arrival ``A``, and needs the pin
+settled 450 ps before that, plus 30 ps of setup uncertainty. The arc through
+the gate has no register, so the promise that ``rpt_tvalid`` is 0 at cycle 0
+holds only when ``rst_n`` falls early enough in the cycle before.
+
+We promise it for ``rst_n`` driven from a register clocked by ``clk`` on the
+modem's tree, which is balanced to ``A``, with that register's
+clock-to-output and wire to the pin within ``A`` of its clock. Launched at
+edge ``E-1``, the fall reaches the pin at ``E-1 + A + d`` with ``d <= A`` and
+``rpt_tvalid`` at ``E-1 + A + d + arc``. The packer's required time for
+``E0`` is ``E-1 + 1000 + A - 450 - 30``, so
+
+``d + arc <= 520 ps``.
+
+With ``d`` given ``A``, the arc's bound is ``520 - A``. The constraint
+``set_max_delay 970 -ignore_clock_latency`` from ``rst_n`` to ``rpt_tvalid``
+checks exactly that: the input delay of ``rst_n`` is 0 at the reference
+register of the mean arrival, so the launch counts ``A``, and the capture
+side counts the 450 ps output delay without its insertion. The same fall
+reaches the first stage of the synchronizer, its setup included, at most
+``2A + 181`` ps after ``E-1`` (756 ps at SS),
+so ``E0`` is cycle 0 at every corner.
+
+.. list-table:: The arc against its bound in the block's timing of the release 1.1 layout (run r19)
+   :header-rows: 1
+
+   * - Corner
+     - ``A`` at the reference register (ps)
+     - Bound ``520 - A`` (ps)
+     - Arc (ps)
+     - Slack (ps)
+   * - SS
+     - 287.5
+     - 232.5
+     - 203.7
+     - 28.8
+   * - TT
+     - 214.6
+     - 305.4
+     - 138.9
+     - 166.5
+   * - FF
+     - 175.1
+     - 344.9
+     - 102.4
+     - 242.5
+
+Any other source of ``rst_n`` (a reset controller, a pad or another clock)
+can fall between about 212 ps, the bound of the path into the synchronizer,
+and about 680 ps before an edge at SS. The macro then takes that edge as
+cycle 0 while the packer can still capture ``rpt_tvalid`` at 1 there, and
+with ``rpt_tready`` at 1 the waiting beat would move. Such a packer must take
+its ARESETn assertion asynchronously, as AXI4-Stream allows, and take no beat
+at an edge at which ``rst_n`` is already low. The gate-level case of run r21
+shows both, on the release 1.1 netlist with back-annotated delays.
 
 Parameters
 ==========

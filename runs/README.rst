@@ -186,6 +186,24 @@ report. A dash stands where a run measured nothing of that kind.
      - 0
      - 23,604
      - `r18_release_eco.rst`_
+   * - r19
+     - timing of the release 1.1 arc from ``rst_n`` to ``rpt_tvalid``
+     - +28.8 (arc)
+     - -
+     - -
+     - as r14
+     - -
+     - 23,604
+     - `r19_reset_arc.rst`_
+   * - r20
+     - ECO stages with their own result folders; release 1.1 rebuilt byte-equal
+     - +19.7 (ECO's timing)
+     - 0
+     - +13.8 (FF, ECO's timing)
+     - as r14
+     - 0
+     - 23,604
+     - `r20_eco_stages.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -205,3 +223,5 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r16_lanes_floorplan.rst: r16_lanes_floorplan.rst
 .. _r17_clean_signoff.rst: r17_clean_signoff.rst
 .. _r18_release_eco.rst: r18_release_eco.rst
+.. _r19_reset_arc.rst: r19_reset_arc.rst
+.. _r20_eco_stages.rst: r20_eco_stages.rst
