@@ -22,7 +22,8 @@ VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
 	$(VIEWS_SDC_FILES)
 
-.PHONY: views views-abstract views-ss views-tt views-ff views-sdc abutment abutment-test context-hold clean-views
+.PHONY: views views-abstract views-ss views-tt views-ff views-sdc abutment abutment-test context-hold reset-arc \
+	reset-arc-test clean-views
 
 views: $(VIEWS_FILES)
 	@cat $(VIEWS_WORK)/abstract_check.log $(VIEWS_WORK)/output_memory.log
@@ -44,7 +45,9 @@ views-sdc: $(VIEWS_SDC_FILES)
 $(FLOW_WORK)/eco/$(DESIGN).def $(FLOW_WORK)/eco/$(DESIGN).gds: $(FLOW_WORK)/eco.done
 $(ECO_LAYOUT)/$(DESIGN).def $(ECO_LAYOUT)/$(DESIGN).gds: $(ECO_LAYOUT)/eco.done
 
-STAMP_INPUTS_views = $(wildcard scripts/views/*.py scripts/views/*.tcl) tools/derate_model_outputs.py flow/config.mk
+# The reset arc check only reads the views, so a change to it rebuilds none.
+STAMP_INPUTS_views = $(filter-out scripts/views/check_reset_arc.%,$(wildcard scripts/views/*.py scripts/views/*.tcl)) \
+	tools/derate_model_outputs.py flow/config.mk
 
 # MODEL CONSTRAINTS
 # The functional SDC without set_driving_cell. The model writer counts a
@@ -133,12 +136,36 @@ abutment: $(VIEWS_FILES)
 	exit $$status
 
 # HOLD IN CONTEXT
-# Every endpoint's hold slack alone and in the pair, with the port nets read
-# whole, since the pair's reading in halves drops their resistance.
+# Every endpoint's hold slack alone and in the pair, in each mode, with the
+# port nets read whole, since the pair's reading in halves drops their
+# resistance.
 context-hold: $(VIEWS_FILES)
-	CONTEXT_WORK=$(ABUTMENT_WORK)/context CONTEXT_MODE_SDC=$(VIEWS_SDC_DIR)/$(DESIGN)_func.sdc CONTEXT_PORT_NETS=whole \
+	status=0; \
+	for mode in $(VIEWS_MODES); do \
+		CONTEXT_WORK=$(ABUTMENT_WORK)/context/$$mode CONTEXT_MODE=$$mode \
+		CONTEXT_MODE_SDC=$(VIEWS_SDC_DIR)/$(DESIGN)_$$mode.sdc CONTEXT_PORT_NETS=whole \
+		LAYPNR=$(LAYPNR) TIMER_THREADS=$(VIEWS_THREADS) \
+			scripts/abutment/context_hold.sh $(VIEWS_DIR) $(VIEWS_CORNERS) || status=1; \
+	done; \
+	exit $$status
+
+# RESET ARC IN THE MODELS
+# The rst_n to rpt_tvalid arc of each corner's model, read at the input
+# transition and load of the functional SDC, against the same arc timed flat
+# on the hand-off netlist and that corner's SPEF.
+RESET_ARC_VIEWS = $(VIEWS_DIR)/$(DESIGN).v \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+reset_arc_libs = $(foreach corner,$(VIEWS_CORNERS),--libs $(corner) "$(call views_libs,$(corner))")
+
+reset-arc: $(RESET_ARC_VIEWS)
 	LAYPNR=$(LAYPNR) TIMER_THREADS=$(VIEWS_THREADS) \
-		scripts/abutment/context_hold.sh $(VIEWS_DIR) $(VIEWS_CORNERS)
+		python3 scripts/views/check_reset_arc.py --views $(VIEWS_DIR) --sdc $(FUNC_SDC) --work $(VIEWS_WORK)/reset_arc \
+		--arc rst_n rpt_tvalid --corners $(VIEWS_CORNERS) $(reset_arc_libs)
+
+reset-arc-test: $(RESET_ARC_VIEWS)
+	LAYPNR=$(LAYPNR) TIMER_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) RESET_ARC_WORK=$(VIEWS_WORK)/reset_arc_test \
+	RESET_ARC_SDC=$(FUNC_SDC) RESET_ARC_LIBS="$(call views_libs,ss)" \
+		tests/views_arc/run.sh
 
 abutment-test: $(VIEWS_FILES)
 	LAYPNR=$(LAYPNR) TIMER_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) ABUTMENT_WORK=$(ABUTMENT_WORK) \
