@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -44,15 +45,25 @@ def read_budgets(path):
 
 def port_delays(path):
     """{(command, side, objects): (value, counted from registers)} of an SDC,
-    and the objects whose bound ignores clock latency."""
+    and its path bounds {(command, from, to): (value, ignores clock latency)}."""
     text = open(path).read().replace("\\\n", " ")
     delays = {}
-    latency_free = set()
+    bounds = {}
     for line in text.splitlines():
         line = line.strip()
-        match = re.fullmatch(r"set_max_delay\s.*-ignore_clock_latency\s.*-from\s+(\[[^\]]*\]|\$\w+)", line)
+        match = re.fullmatch(r"(set_max_delay|set_min_delay)\s+(.*)", line)
         if match:
-            latency_free.add(match.group(1))
+            command, rest = match.groups()
+            points = dict(re.findall(r"(-from|-to)\s+(\[[^\]]*\]|\$\w+)", rest))
+            words = re.sub(r"(-from|-to)\s+(\[[^\]]*\]|\$\w+)", " ", rest).split()
+            numbers = [word for word in words if re.fullmatch(r"-?[0-9.]+", word)]
+            if len(numbers) != 1 or set(words) - set(numbers) - {"-ignore_clock_latency"}:
+                raise ValueError(f"{path}: cannot read the bound: {line}")
+            key = (command, points.get("-from", "*"), points.get("-to", "*"))
+            if key in bounds:
+                raise ValueError(f"{path}: {command} from {key[1]} to {key[2]} is set twice")
+            bounds[key] = (float(numbers[0]), "-ignore_clock_latency" in words)
+            continue
         match = re.fullmatch(r"(set_input_delay|set_output_delay)\s+(.*?)\s+(\[[^\]]*\]|\$\w+)", line)
         if not match:
             continue
@@ -67,32 +78,79 @@ def port_delays(path):
             if key in delays:
                 raise ValueError(f"{path}: {command} {side} {objects} is set twice")
             delays[key] = (float(numbers[0]), any(word.startswith("{*}$") for word in words))
-    return delays, latency_free
+    return delays, bounds
+
+
+def named_ports(objects):
+    """The port names or patterns of a get_ports argument, or ["*"] for all
+    outputs."""
+    if objects == "[all_outputs]":
+        return ["*"]
+    match = re.fullmatch(r"\[get_ports \{?([^{}\[\]]*)\}?\]", objects)
+    return match.group(1).split() if match else None
+
+
+def expected_bound(key, value, ignores_latency, block, arrival):
+    """The hand-off value of a block bound. One that ignores clock latency and
+    ends at outputs whose delays count from the registers loses the arrival,
+    because those delays shrink by it at the clk pin."""
+    command, _, end = key
+    if not ignores_latency or end == "*":
+        return value
+    ports = named_ports(end)
+    if ports is None:
+        raise ValueError(f"{command} to {end}: cannot tell which ports it ends at")
+    side = "-max" if command == "set_max_delay" else "-min"
+    moved = set()
+    for (delay_command, delay_side, objects), (_, counted) in block.items():
+        patterns = named_ports(objects)
+        if delay_command != "set_output_delay" or delay_side != side or patterns is None:
+            continue
+        for port in ports:
+            if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+                moved.add(counted)
+    if len(moved) != 1:
+        raise ValueError(f"{command} to {end}: {'no' if not moved else 'mixed'} {side} output delays")
+    return value - arrival if moved.pop() else value
 
 
 def check_delays(handoff_sdc, mode_sdc, arrival):
-    """The hand-off delays against the block's budgets moved to the clk pin
-    by the measured arrival: (number of delays, largest offset in ps, misses)."""
+    """The hand-off delays and bounds against the block's moved to the clk pin
+    by the measured arrival: (number of delays, largest offset in ps, number
+    of bounds, largest offset in ps, misses)."""
     misses = []
-    handoff, _ = port_delays(handoff_sdc)
-    block, latency_free = port_delays(mode_sdc)
-    if set(handoff) != set(block):
-        for command, side, objects in sorted(set(handoff) ^ set(block)):
-            where = "hand-off" if (command, side, objects) in handoff else "block"
-            misses.append(f"{command} {side} {objects} only in the {where} SDC")
+    handoff, handoff_bounds = port_delays(handoff_sdc)
+    block, block_bounds = port_delays(mode_sdc)
+    for ours, theirs in ((handoff, block), (handoff_bounds, block_bounds)):
+        for key in sorted(set(ours) ^ set(theirs)):
+            where = "hand-off" if key in ours else "block"
+            misses.append(f"{' '.join(key)} only in the {where} SDC")
     offset = 0.0
     for key in sorted(set(handoff) & set(block)):
         command, side, objects = key
         budget, counted_from_registers = block[key]
         expected = budget
-        if counted_from_registers and objects not in latency_free:
+        if counted_from_registers:
             expected = budget + arrival if command == "set_input_delay" else budget - arrival
         key_offset = abs(handoff[key][0] - expected)
         if not key_offset <= DELAY_LIMIT_PS:
             misses.append(f"{command} {side} {handoff[key][0]:g} on {objects}, expected {expected:.1f} "
                           f"from the budget {budget:g} and the arrival {arrival:.1f} ps")
         offset = max(offset, key_offset)
-    return len(handoff), offset, misses
+    bound_offset = 0.0
+    for key in sorted(set(handoff_bounds) & set(block_bounds)):
+        command, start, end = key
+        value, ignores_latency = block_bounds[key]
+        if handoff_bounds[key][1] != ignores_latency:
+            misses.append(f"{command} from {start} to {end} differs from the block's in -ignore_clock_latency")
+            continue
+        expected = expected_bound(key, value, ignores_latency, block, arrival)
+        key_offset = abs(handoff_bounds[key][0] - expected)
+        if not key_offset <= DELAY_LIMIT_PS:
+            misses.append(f"{command} {handoff_bounds[key][0]:g} from {start} to {end}, expected {expected:.1f} "
+                          f"from the bound {value:g} and the arrival {arrival:.1f} ps")
+        bound_offset = max(bound_offset, key_offset)
+    return len(handoff), offset, len(handoff_bounds), bound_offset, misses
 
 
 def check_budgets(corner, mode, handoff_sdc, mode_sdc, views):
@@ -119,12 +177,12 @@ def check_budgets(corner, mode, handoff_sdc, mode_sdc, views):
             figures.append(f"{key}_{view}={value:.1f}")
 
     arrival = slacks.get("flat", {}).get("arrival_ps", math.nan)
-    count, offset = 0, math.nan
+    count, offset, bounds, bound_offset = 0, math.nan, 0, math.nan
     if not 0 < arrival < 1000:
         misses.append(f"no clock arrival from the flat view ({arrival})")
     else:
         try:
-            count, offset, delay_misses = check_delays(handoff_sdc, mode_sdc, arrival)
+            count, offset, bounds, bound_offset, delay_misses = check_delays(handoff_sdc, mode_sdc, arrival)
             misses += delay_misses
         except (OSError, ValueError) as error:
             misses.append(str(error))
@@ -135,7 +193,8 @@ def check_budgets(corner, mode, handoff_sdc, mode_sdc, views):
         print(f"miss: {miss}")
     verdict = "FAIL" if misses else "PASS"
     print(f"CHECK handoff_budgets {verdict} corner={corner} mode={mode} arrival_ps={arrival:.1f} "
-          f"delays={count} delay_offset_ps={offset:.2f} " + " ".join(figures))
+          f"delays={count} delay_offset_ps={offset:.2f} bounds={bounds} bound_offset_ps={bound_offset:.2f} "
+          + " ".join(figures))
     return 1 if misses else 0
 
 

@@ -120,9 +120,12 @@ def percentile(values, share):
     return ranked[max(0, math.ceil(share * len(ranked)) - 1)]
 
 
-def summary(corner, label, alone, context, losses):
-    return (f"CONTEXT hold corner={corner} {label}endpoints={len(alone)} "
-            f"worst_alone={min(alone):.2f} worst_context={min(context):.2f} "
+def summary(args, label, rows):
+    alone = [row[3] for row in rows if row[1] == "east"]
+    worst = min(rows, key=lambda row: row[4])
+    losses = [row[5] for row in rows]
+    return (f"CONTEXT hold mode={args.mode} corner={args.corner} {label}endpoints={len(alone)} "
+            f"worst_alone={min(alone):.2f} worst_context={worst[4]:.2f} worst_at={worst[1]}/{worst[2]} "
             f"loss_max={max(losses):.2f} loss_p99={percentile(losses, 0.99):.2f} loss_min={min(losses):.2f}")
 
 
@@ -150,7 +153,7 @@ def compare(args):
             print(f"miss: {miss}")
         if len(misses) > 20:
             print(f"miss: {len(misses) - 20} more")
-        print(f"CONTEXT hold FAIL corner={args.corner} {len(misses)} endpoints or tables missing")
+        print(f"CONTEXT hold FAIL mode={args.mode} corner={args.corner} {len(misses)} endpoints or tables missing")
         return 1
 
     rows = []
@@ -166,15 +169,13 @@ def compare(args):
     for kind in KINDS:
         chosen = [row for row in rows if row[0] == kind]
         if not chosen:
-            print(f"CONTEXT hold FAIL corner={args.corner} no {kind} endpoints")
+            print(f"CONTEXT hold FAIL mode={args.mode} corner={args.corner} no {kind} endpoints")
             return 1
-        print(summary(args.corner, f"kind={kind} ", [row[3] for row in chosen if row[1] == "east"],
-                      [row[4] for row in chosen], [row[5] for row in chosen]))
+        print(summary(args, f"kind={kind} ", chosen))
         for row in sorted(chosen, key=lambda row: -row[5])[:LISTED]:
             print(f"  loss {row[5]:.2f} {row[1]}/{row[2]} alone={row[3]:.2f} context={row[4]:.2f}")
     inside = [row for row in rows if row[0] in INSIDE]
-    print(summary(args.corner, "", [row[3] for row in inside if row[1] == "east"],
-                  [row[4] for row in inside], [row[5] for row in inside]))
+    print(summary(args, "", inside))
     return 0
 
 
@@ -190,6 +191,7 @@ def main():
     whole.add_argument("block_spef")
     whole.add_argument("output")
     table = commands.add_parser("compare")
+    table.add_argument("--mode", required=True)
     table.add_argument("--corner", required=True)
     table.add_argument("--report", required=True)
     table.add_argument("alone")

@@ -10,12 +10,13 @@ timer=${CONTEXT_TIMER:-tools/timer.sh}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 flow_config=${FLOW_CONFIG:-flow/config.mk}
 design=kangaroo_csi
-mode_sdc=${CONTEXT_MODE_SDC:-constraints/${design}_func.sdc}
+mode=${CONTEXT_MODE:-func}
+mode_sdc=${CONTEXT_MODE_SDC:-constraints/${design}_$mode.sdc}
 pair=scripts/abutment/${design}_pair.v
 port_nets=${CONTEXT_PORT_NETS:-split}
 
 fail() {
-    echo "CONTEXT hold FAIL corner=$1 $2"
+    echo "CONTEXT hold FAIL mode=$mode corner=$1 $2"
     status=1
 }
 
@@ -28,13 +29,13 @@ status=0
 mkdir -p "$work"
 case $port_nets in
     split|whole) ;;
-    *) echo "CONTEXT hold FAIL corner=all CONTEXT_PORT_NETS is $port_nets, not split or whole"; exit 1 ;;
+    *) fail all "CONTEXT_PORT_NETS is $port_nets, not split or whole"; exit 1 ;;
 esac
 
 # PAIR CONSTRAINTS
-pair_sdc=$work/pair_func.sdc
+pair_sdc=$work/pair_$mode.sdc
 python3 scripts/abutment/context_hold.py sdc --pair "$pair" "$mode_sdc" "$pair_sdc" > "$work/pair_sdc.log" 2>&1 \
-    || { cat "$work/pair_sdc.log"; echo "CONTEXT hold FAIL corner=all cannot write the pair SDC from $mode_sdc"; exit 1; }
+    || { cat "$work/pair_sdc.log"; fail all "cannot write the pair SDC from $mode_sdc"; exit 1; }
 
 for corner in $corners; do
     case $corner in
@@ -85,7 +86,7 @@ for corner in $corners; do
         $timer scripts/abutment/context_hold.tcl > "$work/${corner}_pair.log" 2>&1 \
         || { fail "$corner" "timing in the pair stopped, see $work/${corner}_pair.log"; continue; }
 
-    python3 scripts/abutment/context_hold.py compare --corner "$corner" --report "$work/${corner}_endpoints.tsv" \
+    python3 scripts/abutment/context_hold.py compare --mode "$mode" --corner "$corner" --report "$work/${corner}_endpoints.tsv" \
         "$work/${corner}_alone.tsv" "$work/${corner}_pair.tsv" || status=1
 done
 exit $status

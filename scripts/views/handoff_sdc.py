@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
 PORT_GETTERS = ("get_ports", "get_clocks", "all_inputs", "all_outputs")
 CARRIED = {
     "create_clock", "set_clock_uncertainty", "set_case_analysis", "set_load",
-    "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path",
+    "set_false_path", "set_multicycle_path",
     "set_max_transition", "set_max_fanout", "set_max_capacitance", "set_input_transition",
 }
+BOUNDS = ("set_max_delay", "set_min_delay")
 HELPER = "/opt/signoff/sdc.tcl"
 
 
@@ -108,18 +110,110 @@ def write_model(path, output):
     print(f"{output}: {path} without {dropped} set_driving_cell line(s)")
 
 
+def port_names(path, number, objects, variables):
+    """The port patterns that an object argument names, or None for all
+    outputs."""
+    objects = variables.get(objects, objects)
+    if objects == "[all_outputs]":
+        return None
+    match = re.fullmatch(r"\[get_ports (?:\{([^{}]*)\}|([^\s\[\]{}]+))\]", objects)
+    if not match:
+        raise SdcError(f"{path}:{number}: cannot tell which ports {objects} names")
+    return (match.group(1) or match.group(2)).split()
+
+
+def moved_outputs(path, items, variables, reference):
+    """{output port pattern: [(side, block budget)]} of the output delays
+    counted from the registers, which the hand-off moves to the clk pin."""
+    moved = {}
+    for number, command, text in items:
+        if command[0] != "set_output_delay" or not reference or "{*}$" + reference[0] not in command:
+            continue
+        sides = [word for word in command if word in ("-max", "-min")] or ["-max", "-min"]
+        values = [word for word in command[1:-1] if re.fullmatch(r"-?[0-9.]+", word)]
+        patterns = port_names(path, number, command[-1], variables)
+        for pattern in ["*"] if patterns is None else patterns:
+            moved.setdefault(pattern, []).extend((side, float(values[0])) for side in sides if values)
+    return moved
+
+
+def path_bound(path, number, command, text, variables, moved, insertion):
+    """A set_max_delay or set_min_delay as the hand-off writes it, and the
+    comment that goes with it."""
+    name = command[0]
+    check_port_objects(number, " ".join(command))
+    value, value_index, points, ignore_latency = None, None, {}, False
+    index = 1
+    while index < len(command):
+        word = command[index]
+        if word == "-ignore_clock_latency":
+            ignore_latency = True
+        elif word in ("-from", "-to") and index + 1 < len(command) and word not in points:
+            index += 1
+            points[word] = command[index]
+        elif re.fullmatch(r"-?[0-9.]+", word) and value is None:
+            value, value_index = float(word), index
+        else:
+            raise SdcError(f"{path}:{number}: cannot carry over option {word}: {' '.join(command)}")
+        index += 1
+    if value is None:
+        raise SdcError(f"{path}:{number}: no bound: {' '.join(command)}")
+    if not ignore_latency:
+        raise SdcError(f"{path}:{number}: a path bound that counts clock latency, whose share at the "
+                       f"top the hand-off cannot tell: {' '.join(command)}")
+
+    # Only the end decides. A moved input starts a path where the block's
+    # did, while a moved output delay gives the bound the arrival more room.
+    end = points.get("-to")
+    if end is None or re.fullmatch(r"\[get_clocks [^\[\]]+\]", end):
+        return [text]
+    ports = port_names(path, number, end, variables)
+    if ports is None:
+        raise SdcError(f"{path}:{number}: a bound to every output, which the hand-off cannot "
+                       f"match to their output delays: {text}")
+    side = "-max" if name == "set_max_delay" else "-min"
+    budgets = set()
+    for port in ports:
+        if re.search(r"[*?\[]", port):
+            raise SdcError(f"{path}:{number}: a bound to a port pattern ({port}) that the hand-off cannot "
+                           f"match to its output delay: {' '.join(command)}")
+        found = [budget for pattern, delays in moved.items() if fnmatch.fnmatchcase(port, pattern)
+                 for delay_side, budget in delays if delay_side == side]
+        if not found:
+            raise SdcError(f"{path}:{number}: {port} has no {side} output delay counted from the "
+                           f"registers: {' '.join(command)}")
+        budgets.update(found)
+    written = list(command)
+    written[value_index] = f"{value - insertion:.1f}".rstrip("0").rstrip(".")
+    comment = [f"# The block's bound of {value:g} ps, less the {insertion:.1f} ps arrival. The bound ignores",
+               "# clock latency and ends at an output whose delay above is moved, so only",
+               "# then does a path from an input at its moved delay keep what the block"]
+    if len(budgets) == 1:
+        budget = budgets.pop()
+        comment.append(f"# leaves after the mean clock arrival: {value:g} - {budget:g} - {insertion:.1f} = "
+                       f"{value - budget - insertion:.1f} ps.")
+    else:
+        comment.append("# leaves after the mean clock arrival.")
+    return comment + [" ".join(written)]
+
+
 def write_handoff(path, mode, corner, insertion, output):
     items = commands(path)
     reference = None
     helper = False
     derates = []
     sections = [("", [])]
-    latency_free = set()
 
-    # Ports whose only bound ignores clock latency keep their delay as written.
+    # Port lists held in variables, and the output delays that are moved
+    variables = {}
+    counted = None
     for number, command, text in items:
-        if command[0] == "set_max_delay" and "-ignore_clock_latency" in command and "-from" in command:
-            latency_free.add(command[command.index("-from") + 1])
+        if command[0] == "set" and len(command) == 3:
+            variables["$" + command[1]] = command[2]
+            match = re.fullmatch(r"\[at_mean_arrival (\w+)\]", command[2])
+            if match:
+                counted = (command[1], match.group(1))
+    moved = moved_outputs(path, items, variables, counted)
 
     shifts = 0
     for number, command, text in items:
@@ -152,8 +246,10 @@ def write_handoff(path, mode, corner, insertion, output):
             check_port_objects(number, command[-1])
             body.append(" ".join(command))
         elif name in ("set_input_delay", "set_output_delay"):
-            body.extend(port_delay(path, number, command, reference, latency_free, insertion))
+            body.extend(port_delay(path, number, command, reference, insertion))
             shifts += 1
+        elif name in BOUNDS:
+            body.extend(path_bound(path, number, command, text, variables, moved, insertion))
         elif name in CARRIED:
             check_port_objects(number, text)
             body.append(text)
@@ -183,14 +279,6 @@ def write_handoff(path, mode, corner, insertion, output):
         "# path that meets it leaves the macro exactly the budget it was closed with.",
         "# The arrival differs by corner, so each corner has a file of its own and",
         f"# this one holds at {corner.upper()} only.",
-    ]
-    if latency_free:
-        names = ", ".join(sorted(re.sub(r"\[get_ports (\S+)\]", r"\1", port) for port in latency_free))
-        header += [
-            f"# Inputs bounded by a delay that ignores clock latency ({names})",
-            "# keep their delay as the block had it.",
-        ]
-    header += [
         "#",
         "# The Liberty models carry the macro's on-chip variation inside their arcs,",
         f"# early {global_derates['early']} and late {global_derates['late']} on cells and nets and the memories' own",
@@ -209,7 +297,7 @@ def write_handoff(path, mode, corner, insertion, output):
     print(f"{output}: {path} with port delays at the clk pin, {corner} insertion {insertion:.1f} ps")
 
 
-def port_delay(path, number, command, reference, latency_free, insertion):
+def port_delay(path, number, command, reference, insertion):
     name = command[0]
     objects = command[-1]
     check_port_objects(number, " ".join(command))
@@ -240,18 +328,13 @@ def port_delay(path, number, command, reference, latency_free, insertion):
         raise SdcError(f"{path}:{number}: no delay value: {' '.join(command)}")
     clock = reference[1] if reference else "clk"
 
-    if not sides and not (counted_from_registers and objects not in latency_free):
-        return [f"{name} -clock {clock} {value:g} {objects}"]
-    lines = []
-    for side in sides or ["-max", "-min"]:
-        delay = value
-        if counted_from_registers and objects not in latency_free:
-            # Counted from the pin, an input budget grows by the insertion
-            # and an output budget shrinks by it.
-            delay = value + insertion if name == "set_input_delay" else value - insertion
-        text = f"{delay:.1f}".rstrip("0").rstrip(".")
-        lines.append(f"{name} -clock {clock} {side} {text} {objects}")
-    return lines
+    delay = value
+    if counted_from_registers:
+        # Counted from the pin, an input budget grows by the insertion
+        # and an output budget shrinks by it.
+        delay = value + insertion if name == "set_input_delay" else value - insertion
+    text = f"{delay:.1f}".rstrip("0").rstrip(".") if sides or counted_from_registers else f"{value:g}"
+    return [f"{name} -clock {clock} {side + ' ' if side else ''}{text} {objects}" for side in sides or [""]]
 
 
 def main():

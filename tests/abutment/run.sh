@@ -6,6 +6,7 @@ corner=${ABUTMENT_TEST_CORNER:-ff}
 work=${ABUTMENT_WORK:-build/abutment}/tests
 shifted=$work/shifted_views
 design=kangaroo_csi
+sdc_dir=${ABUTMENT_SDC_DIR:-constraints}
 shift_ps=20
 
 rm -rf $work
@@ -41,6 +42,45 @@ else
     echo "wrong: the generator stopped for another reason: $(cat $work/inner_pin.log)"
     status=1
 fi
+
+# Written at an arrival of 250 ps, rst_n moves like every other input, the
+# bound that ends at rpt_tvalid loses the arrival and the bound into the
+# synchronizer stays.
+cp constraints/${design}_func.sdc $work/reset_bound.sdc
+grep -q "^set_max_delay .* -to \[get_ports rpt_tvalid\]$" $work/reset_bound.sdc \
+    || echo 'set_max_delay 970 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports rpt_tvalid]' >> $work/reset_bound.sdc
+python3 scripts/views/handoff_sdc.py handoff --mode func --corner ss --insertion $work/insertion.txt \
+    $work/reset_bound.sdc $work/reset_bound_handoff.sdc > $work/reset_bound.log 2>&1 || { cat $work/reset_bound.log; exit 1; }
+block_bound=$(sed -n 's/^set_max_delay \([0-9.]*\) .*-to \[get_ports rpt_tvalid\]$/\1/p' $work/reset_bound.sdc)
+for line in "set_input_delay -clock clk 250 [get_ports rst_n]" \
+        "set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]" \
+        "set_max_delay $(python3 -c "print(f'{$block_bound - 250:g}')") -ignore_clock_latency -from [get_ports rst_n] -to [get_ports rpt_tvalid]"; do
+    if grep -qxF -- "$line" $work/reset_bound_handoff.sdc; then
+        echo "ok: written: $line"
+    else
+        echo "wrong: the hand-off SDC lacks: $line"
+        status=1
+    fi
+done
+
+# A bound that the generator cannot carry over exactly must stop it: one that
+# counts clock latency, and one that ends at a port pattern.
+for case in "latency:set_max_delay 900 -from [get_ports rst_n] -to [get_ports rpt_tvalid]:counts clock latency" \
+        "pattern:set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports rpt_t*]:port pattern"; do
+    IFS=: read -r name line shows <<< "$case"
+    cp constraints/${design}_func.sdc $work/bound_$name.sdc
+    echo "$line" >> $work/bound_$name.sdc
+    if python3 scripts/views/handoff_sdc.py handoff --mode func --corner ss --insertion $work/insertion.txt \
+            $work/bound_$name.sdc $work/bound_${name}_handoff.sdc > $work/bound_$name.log 2>&1; then
+        echo "wrong: the generator took $line"
+        status=1
+    elif grep -qF "$shows" $work/bound_$name.log; then
+        echo "ok: $(cat $work/bound_$name.log)"
+    else
+        echo "wrong: the generator stopped for another reason: $(cat $work/bound_$name.log)"
+        status=1
+    fi
+done
 
 # PINS AND STRAPS ACROSS THE JOIN
 expect PASS abutment_join python3 scripts/abutment/check_join.py $views/$design.lef
@@ -83,15 +123,15 @@ printf '%s\t%s\t%s\t%s\n' register 'u_a/D' 10.0 'u_b/QN' memory 'u_ram/addr_in[0
 printf '%s\t%s\t%s\t%s\n' register 'west/u_a/D' 7.0 'west/u_b/QN' register 'east/u_a/D' 10.0 'east/u_b/QN' \
     memory 'west/u_ram/addr_in[0]' 20.0 'west/u_b/QN' memory 'east/u_ram/addr_in[0]' 20.0 'east/u_b/QN' \
     port 'west/u_c/SI' 4.0 'west_scan_in[0]' port 'east/u_c/SI' 5.0 'scan_in[0]' > $context/pair.tsv
-context_expect PASS "kind=register endpoints=1 worst_alone=10.00 worst_context=7.00 loss_max=3.00" \
-    python3 scripts/abutment/context_hold.py compare --corner ff --report $context/endpoints.tsv \
+context_expect PASS "mode=func corner=ff kind=register endpoints=1 worst_alone=10.00 worst_context=7.00 worst_at=west/u_a/D loss_max=3.00" \
+    python3 scripts/abutment/context_hold.py compare --mode func --corner ff --report $context/endpoints.tsv \
     $context/alone.tsv $context/pair.tsv
 grep -v "^memory.east/" $context/pair.tsv > $context/pair_missing.tsv
 context_expect FAIL "memory endpoint east/u_ram/addr_in[0] has no path in the pair" \
-    python3 scripts/abutment/context_hold.py compare --corner ff --report $context/endpoints.tsv \
+    python3 scripts/abutment/context_hold.py compare --mode func --corner ff --report $context/endpoints.tsv \
     $context/alone.tsv $context/pair_missing.tsv
 context_expect FAIL "no endpoint table" \
-    python3 scripts/abutment/context_hold.py compare --corner ff --report $context/endpoints.tsv \
+    python3 scripts/abutment/context_hold.py compare --mode func --corner ff --report $context/endpoints.tsv \
     $context/alone.tsv $context/pair_stopped.tsv
 
 # An SDC that names a pin inside the macro can't be read on the pair, which
@@ -100,12 +140,42 @@ cp constraints/${design}_func.sdc $context/inner_pin.sdc
 echo 'set_false_path -hold -to [get_pins u_chain/D]' >> $context/inner_pin.sdc
 context_expect FAIL "names objects inside the macro" \
     env CONTEXT_WORK=$context/inner_pin CONTEXT_MODE_SDC=$context/inner_pin.sdc scripts/abutment/context_hold.sh $views ff
-context_expect FAIL "timing alone stopped" \
-    env CONTEXT_WORK=$context/stopped CONTEXT_TIMER=false scripts/abutment/context_hold.sh $views $corner
+context_expect FAIL "mode=shift corner=$corner timing alone stopped" \
+    env CONTEXT_WORK=$context/stopped CONTEXT_MODE=shift CONTEXT_TIMER=false scripts/abutment/context_hold.sh $views $corner
 
 # BASELINE TIMING
 ABUTMENT_WORK=$work/baseline scripts/abutment/check.sh $views $corner
 [ -f $work/baseline/${corner}_paths.tsv ] || { echo "wrong: the baseline run gave no paths"; exit 1; }
+
+# RESET BUDGETS AS RELEASE 1.1 WROTE THEM
+# Two copies of the functional hand-off SDC, one with rst_n's delay put back
+# to 0 at the clk pin and one with the bound that ends at rpt_tvalid put back
+# to the block's, as the release 1.1 generator left both. Each must fail the
+# budget comparison, read against the baseline's slacks and arrival.
+budgets() {
+    python3 scripts/abutment/compare.py --corner $corner --report $work/reset_paths.tsv \
+        $work/baseline/${corner}_model.tsv $work/baseline/${corner}_flat.tsv \
+        --budgets func "$1" $sdc_dir/${design}_func.sdc \
+        model=$work/baseline/${corner}_model_budgets.tsv flat=$work/baseline/${corner}_flat_budgets.tsv
+}
+handoff_func=$views/${design}_func_$corner.sdc
+expect PASS handoff_budgets --shows "mode=func" budgets $handoff_func
+sed 's/^\(set_input_delay -clock clk\) [0-9.]* \(\[get_ports rst_n\]\)$/\1 0 \2/' $handoff_func > $work/reset_at_pin.sdc
+block_bound=$(sed -n 's/^set_max_delay \([0-9.]*\) \(.* -to \[get_ports rpt_tvalid\]\)$/\1/p' $sdc_dir/${design}_func.sdc)
+if [ -n "$block_bound" ]; then
+    sed "s/^set_max_delay [0-9.]* \(.* -to \[get_ports rpt_tvalid\]\)$/set_max_delay $block_bound \1/" \
+        $handoff_func > $work/reset_bound_as_block.sdc
+else
+    echo "wrong: $sdc_dir/${design}_func.sdc bounds no path to rpt_tvalid"
+    status=1
+fi
+for file in reset_at_pin reset_bound_as_block; do
+    [ "$(diff $handoff_func $work/$file.sdc | grep -c '^>')" = 1 ] \
+        || { echo "wrong: $file.sdc is not the hand-off SDC with one line changed"; status=1; }
+done
+expect FAIL handoff_budgets --shows "set_input_delay -max 0 on [get_ports rst_n], expected" budgets $work/reset_at_pin.sdc
+expect FAIL handoff_budgets --shows "set_max_delay $block_bound from [get_ports rst_n] to [get_ports rpt_tvalid], expected" \
+    budgets $work/reset_bound_as_block.sdc
 
 # SHIFTED MODEL
 python3 tests/abutment/shift_arc.py --pin "chain_out_data[0]" --ps $shift_ps \
