@@ -93,15 +93,15 @@ signoff: $(MACRO_VIEWS) eco eco-synth eco-layout views
 	exit $$status
 
 # OWN CHECKS
-# Those of one layout first, for each release, then the hand-off views and
-# the tests of the checks themselves.
+# Those of one layout first, for each release, then the hand-off views with
+# the reset arc of the models, and the tests of the checks themselves.
 own-checks: eco eco-layout
 	status=0; \
 	$(MAKE) --no-print-directory layout-checks LAYOUT=$(FINAL) CONFIG=signoff/$(DESIGN).toml \
 		SDC=constraints/$(DESIGN)_func.sdc CHECKS=build/checks CHECK_RTL="$(RTL_FILES)" || status=1; \
 	$(MAKE) --no-print-directory layout-checks LAYOUT=$(ECO_LAYOUT)/$(DESIGN) CONFIG=signoff/$(DESIGN)_eco.toml \
 		SDC=$(ECO_SRC)/constraints/$(DESIGN)_func.sdc CHECKS=$(ECO_WORK)/checks CHECK_RTL="$(ECO_RTL_FILES)" || status=1; \
-	$(MAKE) abutment abutment-test context-hold || status=1; \
+	$(MAKE) abutment abutment-test context-hold reset-arc reset-arc-test || status=1; \
 	$(MAKE) picture-test || status=1; \
 	for test in tests/own_checks/*/run.sh; do $$test || status=1; done; \
 	exit $$status
