@@ -102,9 +102,18 @@ own-checks: eco eco-layout
 	$(MAKE) --no-print-directory layout-checks LAYOUT=$(ECO_LAYOUT)/$(DESIGN) CONFIG=signoff/$(DESIGN)_eco.toml \
 		SDC=$(ECO_SRC)/constraints/$(DESIGN)_func.sdc CHECKS=$(ECO_WORK)/checks CHECK_RTL="$(ECO_RTL_FILES)" || status=1; \
 	$(MAKE) abutment abutment-test context-hold reset-arc reset-arc-test || status=1; \
+	$(MAKE) gate-reset || status=1; \
 	$(MAKE) picture-test || status=1; \
 	for test in tests/own_checks/*/run.sh; do $$test || status=1; done; \
 	exit $$status
+
+# RESET AT THE REPORT PORT
+# rst_n falls while a beat waits, on the release 1.1 netlist with SDF at SS
+# and FF, against the condition of the interface's reset promise. The same
+# cases must fail on a copy without the gate.
+.PHONY: gate-reset
+gate-reset: $(MACRO_VIEWS) eco-layout
+	tests/gate_reset/run.sh $(ECO_LAYOUT)/$(DESIGN).v $(ECO_LAYOUT)/$(DESIGN).spef $(ECO_SRC)/constraints/kangaroo_csi_func.sdc
 
 .PHONY: layout-checks
 layout-checks:
