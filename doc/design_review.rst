@@ -11,7 +11,9 @@ read against the requirements as a hand-off, which gave the cases F1 to F8
 in the second table; their fixes changed the floorplan, the constraints and
 the views, not the RTL. Release 1.0 was in turn read as a hand-off, which
 gave the cases G1 to G6 in the third table. G1 changed the behaviour at a
-port and was fixed by the release 1.1 ECO. A test or run is named only if it
+port and was fixed by the release 1.1 ECO. Release 1.1 was read as a
+hand-off in the same way, which gave the cases H1 to H5 in the fourth
+table; release 1.2 fixes them without changing the layout. A test or run is named only if it
 exists in this repository and passes; the others are listed as open.
 
 Model tests are in ``model/test_model.py`` and run with pytest. Bench runs
@@ -304,3 +306,67 @@ are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
      - A 30 kB picture of the memories, cell density, pins, clock trunk and
        straps.
      - ``tests/picture`` (empty drawings refused); the README
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The interface promised ``rpt_tvalid`` low at the edge that takes
+       ``rst_n`` low as cycle 0. An asynchronous fall between about 212 and
+       680 ps before an edge at SS makes the macro take that edge while the
+       packer can still capture TVALID high, and the 970 ps bound assumed a
+       launch at the mean clock arrival. The crossing's written reason named
+       only the synchronizer.
+     - medium
+     - The specification and the interface state the condition (``rst_n``
+       from a ``clk`` register whose delay to the pin is within the mean
+       arrival) and what a packer does otherwise; the specification derives
+       the 970 ps bound from it once. Both configurations' reset reasons
+       name the path through the gate.
+     - ``make gate-reset`` (``tests/gate_reset``, SDF at SS and FF; fails on
+       a netlist without the gate), run r21; the arc against the derived
+       bound, run r19
+   * - H2
+     - The hand-off SDC left ``rst_n`` at 0 from the ``clk`` pin while it
+       moved every other port, so the arc to ``rpt_tvalid`` was left 778 ps
+       at SS where the block was closed to about 232 ps, and the budget
+       comparison exempted ``rst_n``.
+     - medium
+     - ``rst_n`` is moved like the other inputs, a bound that ignores
+       latency and ends at a moved output is written less that corner's
+       arrival, the comparison covers every port and bound, and the
+       integration table gives the per-corner figures.
+     - ``make abutment`` and ``tests/abutment`` (the release 1.1 lines
+       fail); ``make reset-arc`` (the arc of each model within 0.1 ps of
+       flat timing) and its test; run r22
+   * - H3
+     - ``ECO_RESULTS`` named both ECO stages' result folders, so a repair in
+       the release 1.0 stage landed in the 1.1 folder and its GDS merge
+       failed, and the 1.1 stage could start from the unrepaired database.
+     - medium
+     - ``FLOW_ECO_RESULTS`` and ``ECO_LAYOUT_RESULTS``; the 1.1 stage takes
+       its start from the first.
+     - run r20 (a repair in the 1.0 stage in a scratch checkout, both
+       configurations finding their files; the old includes failing)
+   * - H4
+     - ``eco/layout.tcl`` called the hold repair with options that only the
+       team's router takes, and timed corners with ``-corner``.
+     - low
+     - The repair call is a hook in ``tools/``, and the script's reports use
+       ``-scenes``.
+     - run r20 (the ECO's DEF and netlist byte-equal to run r14's)
+   * - H5
+     - README rows cited runs that did not print their figures: the arc from
+       ``rst_n`` in the models, the models against flat timing at TT and FF,
+       hold in context in shift mode, and the IR drop in mV.
+     - low
+     - The arc is read from each model by ``make reset-arc``, context hold
+       runs in both modes, and every README and release-note figure names
+       the run that printed it.
+     - runs r22, r23 and r25; the README

@@ -122,11 +122,21 @@ the report outputs.
      - 241.9 / -258.1
      - 305.4 / -194.6
      - 340.3 / -159.7
-   * - ``rst_n`` (input)
-     - 500 to the synchronizer and 970 to ``rpt_tvalid``, no hold check
-     - the same, latency ignored
-     - the same, latency ignored
-     - the same, latency ignored
+   * - ``rst_n`` (input), no hold check
+     - 0 / 0
+     - 258.1 / 258.1
+     - 194.6 / 194.6
+     - 159.7 / 159.7
+   * - ``rst_n`` to the synchronizer, latency ignored
+     - 500
+     - 500
+     - 500
+     - 500
+   * - ``rst_n`` to ``rpt_tvalid``, latency ignored
+     - 970
+     - 711.9
+     - 775.4
+     - 810.3
 
 .. list-table:: Shift mode, 100 MHz, ``test_mode`` at 1, max / min (ps)
    :header-rows: 1
@@ -209,14 +219,28 @@ The behaviour cycle by cycle is in the interface document.
 
 From release 1.1, ``rpt_tvalid`` is gated by ``rst_n`` inside the macro, so
 it is low while ``rst_n`` is low without waiting for the internal reset.
-The Liberty models carry the arc from ``rst_n`` to ``rpt_tvalid``: 202 ps
-at SS, 138 ps at TT and 102 ps at FF in the ECO's sign-off timing (run
-r14). The macro was closed with this arc bounded by ``set_max_delay 970``
-from the launch edge, with ``rst_n`` at the mean clock arrival and the
-packer's 450 ps output budget, which leaves the arc about 230 ps at SS. A
-top that asserts ``rst_n`` from a register on ``clk`` and wants the packer
-to see ``rpt_tvalid`` low at the next edge must time the path through this
-arc like any other one-cycle path.
+The Liberty models carry the arc from ``rst_n`` to ``rpt_tvalid``. Read from
+each corner's model at the functional SDC's input transition and a 10 fF
+load, it is 202.5, 138.1 and 102.0 ps (falling output) at SS, TT and FF, and
+flat timing of the netlist and SPEF reads within 0.1 ps of it (``make
+reset-arc``, run r22).
+
+The promise that ``rpt_tvalid`` is low at the edge of cycle 0 holds for
+``rst_n`` driven from a register on ``clk``, whose clock-to-output and wire to
+the pin take no longer than the macro's mean register arrival. The top times
+that register through the arc into the packer like any one-cycle path, and
+the hand-off SDC bounds the arc to the block's own figure at each corner: the
+bound from ``rst_n`` to ``rpt_tvalid`` is written less that corner's arrival,
+which leaves 261.9, 325.4 and 360.3 ps for the arc at SS, TT and FF after the
+packer's budget. A packer whose ``rst_n`` comes from anywhere else must take
+ARESETn low asynchronously. The specification derives the condition in its
+section "Reset promise at the report port", and the interface states it.
+
+The 500 ps bound into the synchronizer is the block's own wire bound, which
+the hand-off SDC reproduces in flat timing of the netlist and SPEF. Against
+the models it reads the clock insertion too loose (307.9 ps of slack at SS
+against 59.4 ps flat, run r22), because the model's setup arc at ``rst_n``
+already counts the insertion. No path outside the macro depends on it.
 
 Scan
 ====
