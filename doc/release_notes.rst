@@ -2,10 +2,83 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 is the hand-off. Its layout, netlist and timing models are those
+of release 1.1, and the final DEF is byte-equal to release 1.1's (MD5
+940cca49…). It corrects what release 1.1 handed over, after a reading of
+release 1.1 as a hand-off (design review, cases H1 to H5).
+
+* The reset promise at the report port has its condition. ``rpt_tvalid`` is
+  low at the edge of cycle 0 when ``rst_n`` comes from a ``clk`` register
+  whose delay to the pin is within the mean clock arrival; a packer fed
+  from anywhere else must take ARESETn asynchronously. The specification
+  derives the 970 ps bound from that condition, and both sign-off
+  configurations' reset crossings name the path through the gate. A
+  gate-level case with back-annotated delays shows both sides of the
+  condition, and fails on the netlist without the gate (run r21).
+* The hand-off SDC moves ``rst_n`` by the mean arrival like every other
+  input, and writes the bound to ``rpt_tvalid`` less that corner's arrival,
+  so that each file keeps the block's own bound. The abutment check's
+  budget comparison now covers every port and bound and fails on release
+  1.1's files. ``make reset-arc`` reads the arc from each corner's model,
+  within 0.1 ps of flat timing (run r22).
+* The two ECO stages keep their results in folders of their own, so a
+  repair in the release 1.0 stage reaches the release 1.1 stage (run r20).
+* The ECO's hold repair, which uses options of the team's router, is a hook
+  in ``tools/``; the ECO rebuilt release 1.1's DEF byte for byte (run r20).
+* Hold in context is timed in the shift mode too, and every figure of the
+  README names the run that printed it.
+
+The ECO configuration ran whole with ``--record`` and read SIGNOFF PASS with
+release 1.1's figures (run r23), and the release bars passed on it (run
+r24). ``make signoff`` from a clean checkout rebuilt releases 1.0 and 1.1
+byte for byte and signed both off (run r25).
+
+Changed views of release 1.2
+----------------------------
+
+Only the functional SDCs changed. In each, ``rst_n``'s input delay and the
+bound from ``rst_n`` to ``rpt_tvalid`` are now:
+
+.. list-table:: Release 1.1 against release 1.2 (run r22)
+   :header-rows: 1
+
+   * - File
+     - ``rst_n`` input delay, 1.1 / 1.2 (ps)
+     - Bound to ``rpt_tvalid``, 1.1 / 1.2 (ps)
+   * - ``kangaroo_csi_func_ss.sdc``
+     - 0 / 258.1
+     - 970 / 711.9
+   * - ``kangaroo_csi_func_tt.sdc``
+     - 0 / 194.6
+     - 970 / 775.4
+   * - ``kangaroo_csi_func_ff.sdc``
+     - 0 / 159.7
+     - 970 / 810.3
+
+Known limitations of release 1.2
+--------------------------------
+
+Those of release 1.1 below still hold, with these additions.
+
+* The 500 ps bound from ``rst_n`` into the synchronizer is written as the
+  block's own. Flat timing of the netlist and SPEF reproduces it, but timing
+  against the models reads it the clock insertion too loose (307.9 ps of
+  slack at SS against 59.4 ps flat, run r22), because the model's setup arc
+  at ``rst_n`` already counts the insertion. The wire is inside the macro,
+  and no path outside it depends on the bound.
+* The gate-level case runs at SS and FF, with the SDF's late delays and no
+  OCV derates. Its arc at SS (187.7 ps) is the timer's without the input
+  driver and the 5% derate, which sign-off's 202 ps includes.
+* The early arc from ``rst_n`` to ``rpt_tvalid`` is not compared with the
+  models, because the hold check from ``rst_n`` is false.
+
 Release 1.1
 ===========
 
-Release 1.1 is the hand-off. It is release 1.0 with one functional ECO and
+Release 1.1 was the hand-off until release 1.2. It is release 1.0 with one functional ECO and
 corrections to the views and records, from the review of release 1.0
 (design review, cases G1 to G6).
 
