@@ -173,6 +173,43 @@ abutment-test: $(VIEWS_FILES)
 	CONES_LIBS="$(call orfs_value,WC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)" \
 		tests/abutment/run.sh
 
+# RELEASE AGAINST THE REFERENCE
+# A candidate release's abstract, pair timing and chain-bank clock against
+# the reference release's, from views and layouts that are already built.
+REFERENCE_VIEWS   ?= $(VIEWS_DIR)
+REFERENCE_SDC_DIR ?= $(VIEWS_SDC_DIR)
+REFERENCE_LAYOUT  ?= $(ECO_LAYOUT)/$(DESIGN)
+CANDIDATE_VIEWS   ?=
+CANDIDATE_SDC_DIR ?=
+CANDIDATE_LAYOUT  ?=
+COMPARE_WORK      ?= build/compare
+
+.PHONY: lef-compare abutment-mixed chain-clock chain-clock-test
+
+lef-compare:
+	python3 scripts/compare_lef.py $(REFERENCE_VIEWS)/$(DESIGN).lef $(CANDIDATE_VIEWS)/$(DESIGN).lef
+
+abutment-mixed:
+	status=0; \
+	for order in "$(CANDIDATE_VIEWS) $(REFERENCE_VIEWS) $(CANDIDATE_SDC_DIR) candidate_west" \
+			"$(REFERENCE_VIEWS) $(CANDIDATE_VIEWS) $(REFERENCE_SDC_DIR) reference_west"; do \
+		set -- $$order; \
+		python3 scripts/abutment/check_join.py $$1/$(DESIGN).lef $$2/$(DESIGN).lef || status=1; \
+		ABUTMENT_WORK=$(COMPARE_WORK)/abutment_$$4 ABUTMENT_EAST_VIEWS=$$2 ABUTMENT_SDC_DIR=$$3 \
+		LAYPNR=$(LAYPNR) TIMER_THREADS=$(VIEWS_THREADS) \
+			scripts/abutment/check.sh $$1 $(VIEWS_CORNERS) || status=1; \
+	done; \
+	exit $$status
+
+chain-clock:
+	python3 scripts/compare_chain_clock.py --work $(COMPARE_WORK)/chain_clock \
+		--reference $(REFERENCE_LAYOUT).def $(REFERENCE_LAYOUT).spef $(REFERENCE_SDC_DIR)/$(DESIGN)_func.sdc \
+		--candidate $(CANDIDATE_LAYOUT).def $(CANDIDATE_LAYOUT).spef $(CANDIDATE_SDC_DIR)/$(DESIGN)_func.sdc
+
+chain-clock-test:
+	CHAIN_CLOCK_WORK=$(COMPARE_WORK)/chain_clock_test \
+		tests/own_checks/chain_clock/layouts.sh $(REFERENCE_LAYOUT) $(REFERENCE_SDC_DIR)/$(DESIGN)_func.sdc
+
 clean: clean-views
 
 clean-views:
