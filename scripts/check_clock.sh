@@ -55,7 +55,7 @@ log=$log_dir/clock_$corner.log
 export CLOCK_REPORT=$log_dir/clock_${corner}_chain_registers.tsv
 "${tool[@]}" scripts/check_clock.tcl > "$log" 2>&1
 status=$?
-grep -E '^(sinks|all sinks|registers|memories|chain registers|clock slew|miss:|CHECK clock)' "$log"
+grep -E '^(sinks|all sinks|registers|memories|chain registers|clock slew|clock gates|miss:|CHECK clock)' "$log"
 if ! grep -q '^CHECK clock PASS' "$log"; then
     grep -q '^CHECK clock' "$log" || { tail -5 "$log"; fail "no result, see $log"; }
     exit 1

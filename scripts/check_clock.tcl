@@ -3,6 +3,8 @@ set clock_name clk
 set max_insertion_ps 350.0
 set max_skew_ps 80.0
 set max_offset_ps 30.0
+set max_gate_levels 1       ;# clock gates in series ahead of any sink
+set gate_cells ICG*         ;# the kit's integrated clock gates, every drive strength
 set memory_count 10         ;# eight measurement banks, intermediate and atoms
 # Small test layouts without memories lower the count.
 if {[info exists env(CLOCK_MEMORY_COUNT)] && $env(CLOCK_MEMORY_COUNT) ne ""} {
@@ -62,10 +64,14 @@ set rise_edge [sta::time_sta_ui [lindex [[lindex $clock 0] waveform] 0]]
 # inverters and gates to the clock pins of registers and memories.
 set network [get_fanout -from $source -flat]
 set gates {}
+set gate_outputs {}
 foreach pin $network {
     set instance [get_cells -quiet -of_objects $pin]
     if {$instance ne "" && [get_property $pin direction] eq "output"} {
         dict set gates [get_full_name $instance] 1
+        if {[string match $gate_cells [get_property $instance ref_name]]} {
+            lappend gate_outputs $pin
+        }
     }
 }
 
@@ -96,6 +102,27 @@ if {[dict size $memories] < $memory_count} {
 }
 if {[llength [all_registers -fall_clock $clock -edge_triggered]]} {
     fail "falling-edge registers are not measured"
+}
+
+# GATE LEVELS
+# Every clock gate adds one level to each pin in its output's fanout, so a
+# sink behind nested gates is counted once for each of them.
+set behind {}
+foreach output $gate_outputs {
+    foreach pin [get_fanout -from $output -flat] {
+        dict incr behind [get_full_name $pin]
+    }
+}
+set gate_levels 0
+set gate_levels_pin none
+set level_counts {}
+foreach pin [concat [dict keys $registers] [dict keys $memories]] {
+    set levels [expr {[dict exists $behind $pin] ? [dict get $behind $pin] : 0}]
+    dict incr level_counts $levels
+    if {$levels > $gate_levels} {
+        set gate_levels $levels
+        set gate_levels_pin $pin
+    }
 }
 
 # INSERTION AND SKEW
@@ -215,6 +242,16 @@ if {[ps $offset] > $max_offset_ps} {
 if {$slew_limit ne "" && $slew > $slew_limit} {
     lappend misses "clock slew [ps $slew] ps at $slew_pin over [ps $slew_limit] ps"
 }
+if {$gate_levels > $max_gate_levels} {
+    set nested 0
+    dict for {levels count} $level_counts {
+        if {$levels > $max_gate_levels} {
+            incr nested $count
+        }
+    }
+    lappend misses "$gate_levels clock gates in series ahead of $gate_levels_pin, sinks behind more than\
+        $max_gate_levels: $nested"
+}
 
 puts "sinks [expr {[dict size $registers] + [dict size $memories]}]: registers [dict size $registers],\
     memories [dict size $memories], clock network pins [llength $network]"
@@ -225,14 +262,18 @@ foreach {kind sinks} [list "all sinks" $all_sinks registers $register_sinks memo
 }
 puts "chain registers: $capture_count capture chain_in_*, $launch_count launch chain_out_*, farthest $offset_pin"
 puts "clock slew limit: [expr {$slew_limit eq "" ? "none in the SDC" : "[ps $slew_limit] ps"}], worst $slew_pin"
+puts "clock gates: [llength $gate_outputs] in the tree, sinks by gates ahead\
+    [join [lmap levels [lsort -integer [dict keys $level_counts]] {format %d:%d $levels [dict get $level_counts $levels]}] { }],\
+    most $gate_levels at $gate_levels_pin"
 foreach miss $misses {
     puts "miss: $miss"
 }
 puts [format "CHECK clock %s corner=%s insertion_ps=%s skew_ps=%s register_insertion_ps=%s register_skew_ps=%s\
-    memory_insertion_ps=%s memory_skew_ps=%s registers=%d memories=%d mean_ps=%s port_offset_ps=%s clock_slew_ps=%s" \
+    memory_insertion_ps=%s memory_skew_ps=%s registers=%d memories=%d mean_ps=%s port_offset_ps=%s clock_slew_ps=%s\
+    gate_levels=%d" \
     [expr {[llength $misses] ? "FAIL" : "PASS"}] $env(CLOCK_CORNER) \
     [ps [dict get $all_sinks insertion]] [ps [dict get $all_sinks skew]] \
     [ps [dict get $register_sinks insertion]] [ps [dict get $register_sinks skew]] \
     [ps [dict get $memory_sinks insertion]] [ps [dict get $memory_sinks skew]] \
-    [dict size $registers] [dict size $memories] [ps $mean] [ps $offset] [ps $slew]]
+    [dict size $registers] [dict size $memories] [ps $mean] [ps $offset] [ps $slew] $gate_levels]
 exit [expr {[llength $misses] ? 1 : 0}]

@@ -11,6 +11,7 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 flow_config=${FLOW_CONFIG:-flow/config.mk}
 design=kangaroo_csi
 sdc_dir=${ABUTMENT_SDC_DIR:-constraints}
+east_views=${ABUTMENT_EAST_VIEWS:-}
 
 fail() {
     echo "CHECK abutment FAIL corner=$1 $2"
@@ -25,11 +26,12 @@ flow_value() {
 # time_pair NAME VIEW MODE SDC [SLACKS]: one timing session of the pair
 time_pair() {
     local name=$1 view=$2 mode=$3 sdc=$4 slacks=${5:-}
-    local libs=$cells netlists="$netlist scripts/abutment/kangaroo_csi_pair.v" parasitics=$spef
+    local libs=$cells netlists="$netlist $east_netlist $pair" parasitics=$spef
     if [ "$view" = model ]; then
-        libs="$cells $model" netlists=scripts/abutment/kangaroo_csi_pair.v parasitics=""
+        libs="$cells $model $east_model" netlists=$pair parasitics=""
     fi
-    PAIR_VIEW=$view PAIR_LIBS="$libs" PAIR_NETLISTS="$netlists" PAIR_SPEF=$parasitics PAIR_JOINED_SPEF=$joined \
+    PAIR_VIEW=$view PAIR_LIBS="$libs" PAIR_NETLISTS="$netlists" PAIR_SPEF=$parasitics PAIR_EAST_SPEF=$east_spef \
+        PAIR_JOINED_SPEF=$joined \
         PAIR_SDC=$sdc PAIR_MODE_SDC=$sdc_dir/${design}_$mode.sdc \
         PAIR_SLACKS=$slacks PAIR_BUDGETS=$work/${name}_budgets.tsv \
         $timer scripts/abutment/time_pair.tcl > "$work/$name.log" 2>&1 \
@@ -38,6 +40,32 @@ time_pair() {
 
 status=0
 mkdir -p "$work"
+
+# EAST INSTANCE FROM OTHER VIEWS
+# Both netlists and both models define kangaroo_csi, so the east instance
+# reads copies renamed to kangaroo_csi_east. Only the chain paths are
+# compared in such a pair: the port budgets belong to each release's own
+# views and are checked on its own pair.
+pair=scripts/abutment/kangaroo_csi_pair.v
+east_netlist=""
+east_model=""
+if [ -n "$east_views" ]; then
+    pair=$work/kangaroo_csi_pair_mixed.v
+    east_netlist=$work/${design}_east.v
+    sed 's/^\(\s*\)kangaroo_csi east (/\1kangaroo_csi_east east (/' scripts/abutment/kangaroo_csi_pair.v > "$pair"
+    if [ ! -f "$east_views/$design.v" ]; then
+        fail all "missing $east_views/$design.v"
+        exit 1
+    fi
+    sed "s/^module $design (/module ${design}_east (/" "$east_views/$design.v" > "$east_netlist"
+    if [ "$(grep -c '^\s*kangaroo_csi_east east (' "$pair")" != 1 ] || [ "$(grep -c '^module ' "$east_netlist")" != 1 ] \
+            || [ "$(grep -c "^module ${design}_east (" "$east_netlist")" != 1 ]; then
+        fail all "cannot rename the east instance's module in $pair and $east_netlist"
+        exit 1
+    fi
+    echo "note: west from $views, east from $east_views; port budgets are left to each release's own pair"
+fi
+
 for corner in $corners; do
     case $corner in
         ss) libs_name=WC_NLDM_LIB_FILES ;;
@@ -50,14 +78,32 @@ for corner in $corners; do
     netlist=$views/$design.v
     func_sdc=$views/${design}_func_$corner.sdc
     shift_sdc=$views/${design}_shift_$corner.sdc
+    east_spef=$spef
+    east_files=""
+    if [ -n "$east_views" ]; then
+        east_spef=$east_views/${design}_$corner.spef
+        func_sdc=$east_views/${design}_func_$corner.sdc
+        east_files="$east_views/${design}_$corner.lib $east_spef"
+    fi
     missing=""
-    for file in "$model" "$spef" "$netlist" "$func_sdc" "$shift_sdc" \
+    for file in "$model" "$spef" "$netlist" "$func_sdc" "$shift_sdc" $east_files \
             $sdc_dir/${design}_func.sdc $sdc_dir/${design}_shift.sdc; do
         [ -f "$file" ] || missing="$missing $file"
     done
     if [ -n "$missing" ]; then
-        fail "$corner" "missing$missing (usage: scripts/abutment/check.sh VIEWS_DIR [CORNER...])"
+        fail "$corner" "missing$missing (usage: [ABUTMENT_EAST_VIEWS=DIR] scripts/abutment/check.sh VIEWS_DIR [CORNER...])"
         continue
+    fi
+    if [ -n "$east_views" ]; then
+        east_model=$work/${design}_east_$corner.lib
+        sed -e "s/^library (${design}_$corner)/library (${design}_east_$corner)/" \
+            -e "s/^\(\s*\)cell (\"\?$design\"\?)/\1cell (\"${design}_east\")/" \
+            "$east_views/${design}_$corner.lib" > "$east_model"
+        if [ "$(grep -c "^library (${design}_east_$corner)" "$east_model")" != 1 ] \
+                || [ "$(grep -c "^\s*cell (\"${design}_east\")" "$east_model")" != 1 ]; then
+            fail "$corner" "cannot rename the library and cell of $east_views/${design}_$corner.lib"
+            continue
+        fi
     fi
 
     # LIBRARIES
@@ -70,7 +116,8 @@ for corner in $corners; do
 
     # NETS ACROSS THE BOUNDARY
     joined=$work/${corner}_joined.spef
-    python3 scripts/abutment/stitch_spef.py --pair scripts/abutment/kangaroo_csi_pair.v "$spef" "$joined" \
+    python3 scripts/abutment/stitch_spef.py --pair scripts/abutment/kangaroo_csi_pair.v --east-spef "$east_spef" \
+        "$spef" "$joined" \
         > "$work/${corner}_joined.log" 2>&1 \
         || { fail "$corner" "cannot join the boundary nets, see $work/${corner}_joined.log"; continue; }
 
@@ -80,6 +127,11 @@ for corner in $corners; do
     rm -f "$work/${corner}"_*.tsv
     time_pair ${corner}_model model func "$func_sdc" "$work/${corner}_model.tsv" || continue
     time_pair ${corner}_flat flat func "$func_sdc" "$work/${corner}_flat.tsv" || continue
+    if [ -n "$east_views" ]; then
+        python3 scripts/abutment/compare.py --corner "$corner" --report "$work/${corner}_paths.tsv" \
+            "$work/${corner}_model.tsv" "$work/${corner}_flat.tsv" || status=1
+        continue
+    fi
 
     # SHIFT MODE
     # The models are of the functional mode, so the shift-mode hand-off SDC

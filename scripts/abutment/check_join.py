@@ -28,26 +28,46 @@ def um(value):
     return f"{value / 1000:g}"
 
 
+def m9_straps(pin, net, misses):
+    """Centres of a supply's M9 straps and their pitch, or None where they
+    are too few or not evenly pitched."""
+    m9 = sorted({(x1, x2) for layer, x1, y1, x2, y2 in pin["shapes"] if layer == "M9"})
+    if len(m9) < 2:
+        misses.append(f"{net} has {len(m9)} M9 straps, too few for a pitch")
+        return None
+    widths = Counter(x2 - x1 for x1, x2 in m9)
+    centres = [(x1 + x2) // 2 for x1, x2 in m9]
+    steps = Counter(b - a for a, b in zip(centres, centres[1:]))
+    if len(steps) != 1 or len(widths) != 1:
+        misses.append(f"{net} M9 straps are not evenly pitched: steps {sorted(steps)} nm, widths {sorted(widths)} nm")
+        return None
+    return centres, next(iter(steps))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("lef", help="abstract of the macro")
+    parser.add_argument("lef", help="abstract of the macro, or of the west instance where east_lef is given")
+    parser.add_argument("east_lef", nargs="?", help="abstract of the east instance, where it is another release's")
     args = parser.parse_args()
 
     try:
-        macro = read_macro(args.lef)
+        west = read_macro(args.lef)
+        east = read_macro(args.east_lef) if args.east_lef else west
     except (LefError, OSError) as error:
         print(f"CHECK abutment_join FAIL {error}")
         return 1
-    width = macro["size"][0]
+    width = west["size"][0]
     misses = []
+    if east["size"][1] != west["size"][1]:
+        misses.append(f"the east instance is {um(east['size'][1])} um high, the west one {um(west['size'][1])} um")
 
     # SIGNAL PINS
     # The east instance stands one die width east of the west one, so the
     # west instance's east edge is the east instance's west edge. Each chain
     # output there must land on its chain input, on the same layer and over
     # the same span.
-    outputs = edge_shapes(macro, "east")
-    inputs = edge_shapes(macro, "west")
+    outputs = edge_shapes(west, "east")
+    inputs = edge_shapes(east, "west")
     matched = 0
     for name, spans in sorted(outputs.items()):
         partner = name.replace("chain_out_", "chain_in_", 1)
@@ -74,30 +94,28 @@ def main():
     figures = []
     pitches = set()
     for net in SUPPLIES:
-        pin = macro["pins"].get(net)
-        if not pin:
-            misses.append(f"no supply pin {net}")
+        west_pin, east_pin = west["pins"].get(net), east["pins"].get(net)
+        if not west_pin or not east_pin:
+            misses.append(f"no supply pin {net}" + ("" if east is west else
+                                                    f" in the {'west' if not west_pin else 'east'} abstract"))
             continue
-        m9 = sorted({(x1, x2) for layer, x1, y1, x2, y2 in pin["shapes"] if layer == "M9"})
-        if len(m9) < 2:
-            misses.append(f"{net} has {len(m9)} M9 straps, too few for a pitch")
+        west_straps = m9_straps(west_pin, net, misses)
+        east_straps = west_straps if east is west else m9_straps(east_pin, f"{net} of the east instance", misses)
+        if not west_straps or not east_straps:
             continue
-        widths = Counter(x2 - x1 for x1, x2 in m9)
-        centres = [(x1 + x2) // 2 for x1, x2 in m9]
-        steps = Counter(b - a for a, b in zip(centres, centres[1:]))
-        if len(steps) != 1 or len(widths) != 1:
-            misses.append(f"{net} M9 straps are not evenly pitched: steps {sorted(steps)} nm, widths {sorted(widths)} nm")
-            continue
-        pitch = next(iter(steps))
+        pitch = west_straps[1]
         pitches.add(pitch)
-        across = width - centres[-1] + centres[0]
+        if east_straps[1] != pitch:
+            misses.append(f"{net} M9 pitch is {um(east_straps[1])} um in the east instance, {um(pitch)} um in the west")
+            continue
+        across = width - west_straps[0][-1] + east_straps[0][0]
         if across != pitch:
             misses.append(f"{net} M9 straps are {um(across)} um apart across the join, against a pitch of {um(pitch)} um")
-        figures.append(f"{net}_M9_first_um={um(centres[0])}")
+        figures.append(f"{net}_M9_first_um={um(west_straps[0][0])}")
 
-        m8 = [(y1, y2) for layer, x1, y1, x2, y2 in pin["shapes"] if layer == "M8"]
-        leaving = sorted({(y1, y2) for layer, x1, y1, x2, y2 in pin["shapes"] if layer == "M8" and x2 == width})
-        entering = sorted({(y1, y2) for layer, x1, y1, x2, y2 in pin["shapes"] if layer == "M8" and x1 == 0})
+        m8 = [(y1, y2) for layer, x1, y1, x2, y2 in west_pin["shapes"] if layer == "M8"]
+        leaving = sorted({(y1, y2) for layer, x1, y1, x2, y2 in west_pin["shapes"] if layer == "M8" and x2 == width})
+        entering = sorted({(y1, y2) for layer, x1, y1, x2, y2 in east_pin["shapes"] if layer == "M8" and x1 == 0})
         if not m8 or not leaving:
             misses.append(f"{net} has no M8 strap at the east edge")
         elif leaving != entering:

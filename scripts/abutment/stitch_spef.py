@@ -56,17 +56,25 @@ def read_pair(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pair", required=True)
+    parser.add_argument("--east-spef", help="extraction of the east instance, where it is not the west one's")
     parser.add_argument("block_spef")
     parser.add_argument("output")
     args = parser.parse_args()
 
     names, header, nets = read_block(args.block_spef)
+    blocks = {"west": (names, nets)}
+    if args.east_spef and args.east_spef != args.block_spef:
+        east_names, east_header, east_nets = read_block(args.east_spef)
+        if east_header != header:
+            sys.exit(f"{args.east_spef}: units or delimiters differ from {args.block_spef}")
+        blocks["east"] = (east_names, east_nets)
     members, ports = read_pair(args.pair)
 
     def rename(node, instance, port, junction):
         if node == port:
             return junction
         base, colon, rest = node.partition(":")
+        names = blocks.get(instance, blocks["west"])[0]
         return f"{instance}/{names.get(base, base)}{colon}{rest}"
 
     lines = ['*SPEF "ieee 1481-1999"', '*DESIGN "kangaroo_csi_pair"', '*DATE ""', '*VENDOR ""',
@@ -80,9 +88,9 @@ def main():
         junction = top_net if top_port else f"{top_net}:0"
         conn, caps, resistors = [], defaultdict(float), []
         for instance, port in pins:
-            net = nets.get(port)
+            net = blocks.get(instance, blocks["west"])[1].get(port)
             if net is None:
-                sys.exit(f"{args.block_spef}: no net for port {port}")
+                sys.exit(f"no net for port {port} of {instance} in its extraction")
             own = {net["key"]} | {fields[1].partition(":")[0] for fields in net["conn"]}
             for fields in net["conn"]:
                 if fields[0] == "*I":

@@ -11,8 +11,12 @@ link_design kangaroo_csi_pair
 # are then read again, both halves joined at the pin, since each file holds
 # only its own half and the timer would drop the other.
 if {$::env(PAIR_SPEF) ne ""} {
-    foreach instance {west east} {
-        read_spef -path $instance $::env(PAIR_SPEF)
+    set east_spef $::env(PAIR_SPEF)
+    if {[info exists ::env(PAIR_EAST_SPEF)] && $::env(PAIR_EAST_SPEF) ne ""} {
+        set east_spef $::env(PAIR_EAST_SPEF)
+    }
+    foreach instance {west east} spef [list $::env(PAIR_SPEF) $east_spef] {
+        read_spef -path $instance $spef
     }
     read_spef $::env(PAIR_JOINED_SPEF)
 }

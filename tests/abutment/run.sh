@@ -89,6 +89,16 @@ expect FAIL abutment_join --shows "data[5]" python3 scripts/abutment/check_join.
 python3 tests/abutment/edit_lef.py --drop-strap VDD $views/$design.lef $work/strap_dropped.lef || exit 1
 expect FAIL abutment_join --shows "VDD M9 straps are" python3 scripts/abutment/check_join.py $work/strap_dropped.lef
 
+# Two abstracts, the west one first. An input moved on the east instance's
+# west edge misses its output across the join, and on the west instance it
+# faces no join.
+expect PASS abutment_join --shows "chain_pins=70" python3 scripts/abutment/check_join.py $views/$design.lef $views/$design.lef
+python3 tests/abutment/edit_lef.py --shift-pin "chain_in_data[5]" --north 0.064 $views/$design.lef $work/input_shifted.lef || exit 1
+expect FAIL abutment_join --shows "chain_out_data[5] at" \
+    python3 scripts/abutment/check_join.py $views/$design.lef $work/input_shifted.lef
+expect PASS abutment_join --shows "chain_pins=70" \
+    python3 scripts/abutment/check_join.py $work/input_shifted.lef $views/$design.lef
+
 # OUTPUTS BEHIND MEMORIES
 for case in memory_to_register:PASS memory_to_output:FAIL; do
     top=${case%:*}
@@ -198,6 +208,26 @@ if any(abs(move - want) > 0.5 for move, want in zip(moves, expected)):
     sys.exit(1)
 print(f"ok: {pin} setup_model {moves[0]:+.1f} ps, hold_model {moves[2]:+.1f} ps, flat unchanged")
 PYTHON
+
+# MIXED PAIRS
+# The east instance read from another folder. With the same views on both
+# sides the chain paths time exactly as in the baseline. The shifted model
+# moves the paths across the join on the west instance, and none of them on
+# the east one, whose chain outputs are the pair's own.
+expect PASS abutment --shows "corner=$corner" \
+    env ABUTMENT_WORK=$work/mixed_same ABUTMENT_EAST_VIEWS=$views scripts/abutment/check.sh $views $corner
+if cmp -s $work/baseline/${corner}_paths.tsv $work/mixed_same/${corner}_paths.tsv; then
+    echo "ok: the same views as a mixed pair give the baseline's path table"
+else
+    echo "wrong: the same views as a mixed pair differ from the baseline"
+    status=1
+fi
+expect FAIL abutment --shows "at east/chain_in_data[0]" \
+    env ABUTMENT_WORK=$work/mixed_shifted_west ABUTMENT_EAST_VIEWS=$views scripts/abutment/check.sh $shifted $corner
+expect PASS abutment --shows "corner=$corner" \
+    env ABUTMENT_WORK=$work/mixed_shifted_east ABUTMENT_EAST_VIEWS=$shifted scripts/abutment/check.sh $views $corner
+expect FAIL abutment --shows "missing $work/no_views/$design.v" \
+    env ABUTMENT_WORK=$work/mixed_missing ABUTMENT_EAST_VIEWS=$work/no_views scripts/abutment/check.sh $views $corner
 
 # HAND-OFF SDC OF ANOTHER CORNER
 # The corner's files replaced by those of another corner, whose budgets sit

@@ -7,6 +7,7 @@ parser.add_argument("--trunk", type=int, default=1, help="buffers between clk an
 parser.add_argument("--late-launch", type=int, default=0, help="extra buffers ahead of the chain_out register")
 parser.add_argument("--late-register", type=int, default=0, help="extra buffers ahead of one inner register")
 parser.add_argument("--clock-slew-limit", type=float, help="clock-path max transition in the SDC, ps")
+parser.add_argument("--gates", type=int, default=0, help="clock gates in series ahead of one inner register")
 args = parser.parse_args()
 
 cells = []
@@ -23,6 +24,17 @@ def buffers(name, source, count):
     return net
 
 
+def gates(name, source, count):
+    net = source
+    for index in range(count):
+        output = f"{name}_{index}"
+        wires.append(output)
+        cells.append(f"  ICGx1_ASAP7_75t_R {name}_icg_{index} (.CLK({net}), .ENA(gate_enable), .SE(scan_en), "
+                     f".GCLK({output}));")
+        net = output
+    return net
+
+
 def flop(name, clock, data, output):
     wires.append(output)
     cells.append(f"  DFFHQNx1_ASAP7_75t_L {name} (.CLK({clock}), .D({data}), .QN({output}));")
@@ -34,16 +46,21 @@ trunk = buffers("trunk", "clk", args.trunk)
 west = buffers("west", trunk, 1)
 east = buffers("east", trunk, 1)
 flop("chain_west", west, "chain_in_valid", "west_q")
-flop("inner_0", west, "west_q", "inner_0_q")
+flop("inner_0", gates("gate", west, args.gates), "west_q", "inner_0_q")
 flop("inner_1", buffers("late", west, args.late_register), "inner_0_q", "inner_1_q")
 flop("inner_2", east, "inner_1_q", "inner_2_q")
 flop("inner_3", east, "inner_2_q", "inner_3_q")
 flop("chain_east", buffers("launch", east, args.late_launch), "inner_3_q", "east_q")
 cells.append("  INVx1_ASAP7_75t_L out_inv (.A(east_q), .Y(chain_out_valid));")
 
+# The gates' enables are ports, since OpenSTA passes no clock edge through a
+# gate whose enable is tied.
+enables = ["gate_enable", "scan_en"] if args.gates else []
 with open(args.prefix + ".v", "w") as handle:
-    handle.write("module kangaroo_csi (clk, chain_in_valid, chain_out_valid);\n")
+    handle.write(f"module kangaroo_csi ({', '.join(['clk', 'chain_in_valid', 'chain_out_valid'] + enables)});\n")
     handle.write("  input clk;\n  input chain_in_valid;\n  output chain_out_valid;\n")
+    for enable in enables:
+        handle.write(f"  input {enable};\n")
     for wire in wires:
         handle.write(f"  wire {wire};\n")
     handle.write("\n".join(cells) + "\nendmodule\n")
