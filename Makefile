@@ -92,6 +92,44 @@ signoff: $(MACRO_VIEWS) eco eco-synth eco-layout views
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# RELEASE 2.0
+# The low-power revision is built by the same rules and flow scripts in a
+# copy of the project with the patches of eco/ and lp/, in build/lp/tree.
+# Its flow repairs hold at FF to the same target as the release 1.1 ECO.
+LP_TREE      = build/lp/tree
+LP_LAYOUT    = $(LP_TREE)/build/flow/eco/$(DESIGN)
+LP_VIEWS     = $(LP_TREE)/build/views/handoff
+LP_SDC_DIR   = $(LP_TREE)/constraints
+LP_HOLD_TARGET_PS ?= 12
+LP_VIEWS_ARGS = VIEWS_DEF=build/flow/eco/$(DESIGN).def VIEWS_GDS=build/flow/eco/$(DESIGN).gds VIEWS_SDC_DIR=constraints
+
+.PHONY: lp-tree lp-place lp-layout lp-views lp-checks lp-ci
+
+lp-tree:
+	scripts/lp_tree.sh $(LP_TREE)
+
+lp-place: lp-tree
+	$(MAKE) -C $(LP_TREE) --no-print-directory place check-place check-floorplan THREADS=$(THREADS)
+
+lp-layout: lp-tree
+	$(MAKE) -C $(LP_TREE) --no-print-directory eco ECO_HOLD_TARGET=$(LP_HOLD_TARGET_PS) THREADS=$(THREADS)
+
+lp-views: lp-layout
+	$(MAKE) -C $(LP_TREE) --no-print-directory views $(LP_VIEWS_ARGS)
+
+# The own checks of release 1.1 on release 2.0, then 2.0 against 1.1: the
+# chain banks' clock, the abstract, and the abutment of 2.0 beside 2.0 and
+# beside 1.1 in both orders.
+lp-checks: $(MACRO_VIEWS) lp-views views
+	status=0; \
+	$(MAKE) --no-print-directory layout-checks LAYOUT=$(LP_LAYOUT) CONFIG=signoff/$(DESIGN)_lp.toml \
+		SDC=$(LP_SDC_DIR)/$(DESIGN)_func.sdc CHECKS=build/lp/checks \
+		CHECK_RTL="$(addprefix $(LP_TREE)/,$(RTL_FILES))" || status=1; \
+	$(MAKE) -C $(LP_TREE) --no-print-directory abutment context-hold reset-arc $(LP_VIEWS_ARGS) || status=1; \
+	$(MAKE) --no-print-directory lef-compare chain-clock abutment-mixed CANDIDATE_VIEWS=$(LP_VIEWS) \
+		CANDIDATE_SDC_DIR=$(LP_SDC_DIR) CANDIDATE_LAYOUT=$(LP_LAYOUT) COMPARE_WORK=build/lp/compare || status=1; \
+	exit $$status
+
 # OWN CHECKS
 # Those of one layout first, for each release, then the hand-off views with
 # the reset arc of the models, and the tests of the checks themselves.

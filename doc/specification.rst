@@ -160,6 +160,109 @@ its ARESETn assertion asynchronously, as AXI4-Stream allows, and take no beat
 at an edge at which ``rst_n`` is already low. The gate-level case of run r21
 shows both, on the release 1.1 netlist with back-annotated delays.
 
+Release 2.0
+===========
+
+Release 2.0 is a drop-in replacement for release 1.x with lower workload
+power. The function, outline, pins, pin layers, strap pattern, memories and
+macro placement are those of release 1.1; the logic's clock is stopped
+where registers hold their value.
+
+Power target
+------------
+
+Release 1.1 takes 29.54 mW of logic power on the bench workload at TT (run
+r26): 14.74 mW in the scan flops, 8.34 mW in clock buffers, 6.29 mW in
+other cells and 0.15 mW of leakage. Leakage leaves no lever, so the target
+is the clock. The 4,131 free-running registers whose outputs toggle in
+under 5% of cycles take 4.79 mW, and the 3,606 such registers behind the
+lanes' gates, which are open 94.7% of the workload, take 3.96 mW.
+
+A flop clocked every cycle takes 1.14 uW and its leaf buffers and net
+0.565 uW more. A gate over ``g`` flops whose enable is high a fraction
+``e`` of cycles saves ``1.705 g (1 - e)`` uW and costs ``0.404 + 2.29 e``
+uW a copy, the figures of the 105 gate copies of release 1.1. Over 8 flops
+a gate breaks even near ``e = 0.83``, so a gate pays only where its group's
+measured duty is low. The logic power target is 25.0 mW (15% below release
+1.1), which the free-running pool can give after every gate's cost.
+
+Gated groups
+------------
+
+Only these groups get a gate. Each has a load enable in the release 1.1
+RTL, so no enable is added and each register keeps its own select; the gate
+only opens in every cycle in which the register loads. Duties and savings
+are from run r26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Gate enable (ORed with the reset)
+     - Duty
+     - Net saving (mW)
+   * - ``csi_select`` entries and stored choices
+     - 684
+     - ``store``
+     - 0.0014
+     - 1.16
+   * - bank pair address and write data
+     - 576
+     - a write or an engine request
+     - 0.052
+     - 0.93
+   * - bank pair read hold
+     - 256
+     - ``read_return``
+     - 0.033
+     - 0.42
+   * - ``csi_select`` choice
+     - 111
+     - ``choice_valid``, or a full pass starting
+     - 0.001
+     - 0.19
+   * - ``csi_select`` running maximum
+     - 54
+     - a scan or offer, or a pass starting
+     - 0.008
+     - 0.09
+   * - ``csi_control`` packet
+     - 48
+     - a good packet done
+     - 0.0002
+     - 0.08
+   * - ``csi_control`` pass and update fields
+     - 47
+     - a take, a choice or an update done
+     - 0.001
+     - 0.08
+   * - ``csi_select`` best candidate
+     - 40
+     - a candidate or a clear
+     - 0.080
+     - 0.06
+   * - lane sample registers
+     - 1,024
+     - the lane's own enable and ``bank_line[3]``
+     - 0.020
+     - 1.62
+   * - lane Doppler registers
+     - 1,152
+     - the lane's own enable and ``return_valid``
+     - 0.040
+     - 1.78
+
+Their estimate is 23.1 mW of logic power. The lane groups are reached by
+splitting the lane's gate: their gates hang on the free clock, and their
+enables include the lane's, so no sink has two gates between it and
+``clk``, which the clock check enforces. Every gate's test enable is
+``scan_en``. The stream, request, power and coefficient pipes and the
+select datapath would save 3.2 mW more, but each needs an added enable;
+they are left for a later revision. Chain registers, the ingest and write
+pipes, the reset tree and registers that load in most cycles stay as they
+are.
+
 Parameters
 ==========
 
