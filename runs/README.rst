@@ -204,6 +204,69 @@ report. A dash stands where a run measured nothing of that kind.
      - 0
      - 23,604
      - `r20_eco_stages.rst`_
+   * - r21
+     - gate-level reset case on the release 1.1 netlist with SDF
+     - -
+     - -
+     - -
+     - as r14
+     - -
+     - 23,604
+     - `r21_gate_reset.rst`_
+   * - r22
+     - hand-off views of release 1.2; abutment, context hold, reset arc
+     - -
+     - -
+     - +13.76 (FF, hand-off SPEF)
+     - as r14
+     - -
+     - 23,604
+     - `r22_views_1v2.rst`_
+   * - r23
+     - whole sign-off of release 1.2 with ``--record``; SIGNOFF PASS
+     - +23.8
+     - 0
+     - +11.9 (FF)
+     - as r14
+     - 0
+     - 23,604
+     - `r23_record_eco.rst`_
+   * - r24
+     - release bars of release 1.2; SIGNOFF PASS
+     - +23.8
+     - 0
+     - +11.9 (FF)
+     - as r14
+     - 0
+     - 23,604
+     - `r24_release_eco.rst`_
+   * - r26
+     - power of release 1.1 by unit, clock and toggle rate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r26_power_baseline.rst`_
+   * - r27
+     - release 2.0 gates proved against release 1.1; bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r27_lp_rtl.rst`_
+   * - r28
+     - first release 2.0 layout; power check alone
+     - +19.3 (flow's timing)
+     - 0
+     - +17.2 (FF, flow's timing)
+     - -
+     - 0
+     - -
+     - `r28_lp_first_layout.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -225,3 +288,10 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r18_release_eco.rst: r18_release_eco.rst
 .. _r19_reset_arc.rst: r19_reset_arc.rst
 .. _r20_eco_stages.rst: r20_eco_stages.rst
+.. _r21_gate_reset.rst: r21_gate_reset.rst
+.. _r22_views_1v2.rst: r22_views_1v2.rst
+.. _r23_record_eco.rst: r23_record_eco.rst
+.. _r24_release_eco.rst: r24_release_eco.rst
+.. _r26_power_baseline.rst: r26_power_baseline.rst
+.. _r27_lp_rtl.rst: r27_lp_rtl.rst
+.. _r28_lp_first_layout.rst: r28_lp_first_layout.rst
