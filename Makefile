@@ -65,8 +65,9 @@ picture-test: $(ECO_LAYOUT)/eco.done
 
 # CONTINUOUS INTEGRATION
 # The reference model, the bench with its mutants, the release 1.1 bench on
-# the patched copy, the lane-count regression, the flow through placement with its checks, the equivalence
-# proof of the placed netlist, and the sign-off constraints on the placed DEF.
+# the patched copy, the lane-count regression, the flow through placement
+# with its checks, the equivalence proof of the placed netlist, the sign-off
+# constraints on the placed DEF, and the same for release 2.0.
 ci: $(MACRO_VIEWS)
 	python3 -m pytest -q model
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
@@ -77,6 +78,7 @@ ci: $(MACRO_VIEWS)
 	$(MAKE) check-place check-floorplan
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DEFS)/3_5_place_dp.def
+	$(MAKE) --no-print-directory lp-ci
 
 # SIGN-OFF
 # Rebuilds every stage of release 1.0 to its final layout, the release 1.1
@@ -102,6 +104,7 @@ LP_VIEWS     = $(LP_TREE)/build/views/handoff
 LP_SDC_DIR   = $(LP_TREE)/constraints
 LP_HOLD_TARGET_PS ?= 12
 LP_VIEWS_ARGS = VIEWS_DEF=build/flow/eco/$(DESIGN).def VIEWS_GDS=build/flow/eco/$(DESIGN).gds VIEWS_SDC_DIR=constraints
+LP_SIGNOFF_VARS = -D tree=$(LP_TREE) -D layout=$(LP_TREE)/build/flow/eco
 
 .PHONY: lp-tree lp-place lp-layout lp-views lp-checks lp-ci
 
@@ -116,6 +119,16 @@ lp-layout: lp-tree
 
 lp-views: lp-layout
 	$(MAKE) -C $(LP_TREE) --no-print-directory views $(LP_VIEWS_ARGS)
+
+# Release 2.0 in CI: the bench on its RTL, the proofs of its gates, the flow
+# through placement with the placement and floorplan checks, the proof of
+# its placed netlist and the early sign-off checks.
+lp-ci: $(MACRO_VIEWS) lp-tree
+	signoff run signoff/$(DESIGN)_lp.toml $(LP_SIGNOFF_VARS) --only lock,design,bench --out build/signoff/ci_lp_function
+	tests/lp_formal/run.sh
+	$(MAKE) -C $(LP_TREE) --no-print-directory check-place check-floorplan equivalence THREADS=$(THREADS)
+	signoff run signoff/$(DESIGN)_lp.toml $(LP_SIGNOFF_VARS) --early $(LP_TREE)/build/flow/def/3_5_place_dp.def \
+		--out build/signoff/ci_lp_early
 
 # The own checks of release 1.1 on release 2.0, then 2.0 against 1.1: the
 # chain banks' clock, the abstract, and the abutment of 2.0 beside 2.0 and
