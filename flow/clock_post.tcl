@@ -111,21 +111,27 @@ foreach ladder [list $::env(CLOCK_HEAD_BUFFERS) $::env(CLOCK_HEAD_GATES)] {
 }
 set group_pins {}
 set all_pins {}
+set balanced_pins {}
+set chain_reference [expr {[info exists ::env(CHAIN_REFERENCE)] && $::env(CHAIN_REFERENCE) ne ""}]
 dict for {net info} $::clock_group_domains {
     set pins [lindex [clock_subtree [$block findNet $net]] 0]
     dict set group_pins $net $pins
     set all_pins [concat $all_pins $pins]
+    if {!$chain_reference || ![string match chain_* [lindex $info 0]]} {
+        dict set balanced_pins $net $pins
+    }
 }
 # The target is a high percentile of the groups as built, so that most
 # groups reach it by delay buffers, which always can, and few need a
 # stronger head, which may not suffice (a group whose leaf tree came out a
-# level deeper stays late).
-set built [lsort -real [dict values [dict map {net pins} $group_pins {mean_latency $pins}]]]
+# level deeper stays late). Chain banks rebuilt from a reference layout keep
+# its delay buffers and head, and stay out of the balance.
+set built [lsort -real [dict values [dict map {net pins} $balanced_pins {mean_latency $pins}]]]
 set target [lindex $built [expr {int([llength $built] * $::env(CLOCK_BALANCE_PERCENTILE) / 100.0)}]]
 set delay_count 0
 set delayed {}
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
-    set latencies [dict map {net pins} $group_pins {mean_latency $pins}]
+    set latencies [dict map {net pins} $balanced_pins {mean_latency $pins}]
     set changes 0
     dict for {net latency} $latencies {
         lassign [dict get $::clock_group_domains $net] domain column count head_name

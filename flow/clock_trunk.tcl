@@ -68,6 +68,14 @@ proc column_of {x} {
     expr {max(0, min($::tap_count - 1, $column))}
 }
 
+# Chain banks placed from a reference layout come without their groups,
+# which the reference gives back.
+set chain_reference [expr {[info exists ::env(CHAIN_REFERENCE)] && $::env(CHAIN_REFERENCE) ne ""}]
+if {$chain_reference} {
+    source $::env(FLOW_DIR)/chain_reference.tcl
+    chain_reference_groups
+}
+
 set chain_flops {}
 foreach name {chain_west chain_east} {
     set group [$block findGroup $name]
@@ -284,6 +292,11 @@ utl::info FLW 944 "Clock trunk: [llength $trunk_cells] buffers, $tap_count taps 
 dict for {net info} $::clock_group_domains {
     lassign $info domain column count
     utl::info FLW 945 "Clock group $net: $domain, column $column, $count pins."
+}
+
+# A later release takes the chain banks' clock from a reference layout.
+if {$chain_reference} {
+    set head_nets [chain_reference_clock $head_nets]
 }
 
 # LEAVES
