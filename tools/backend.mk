@@ -15,7 +15,8 @@ picture-final: $(FLOW_WORK)/final.png
 
 eco: $(FLOW_WORK)/eco.done
 
-STAMP_INPUTS_cts = flow/config.mk flow/clock_trunk.tcl flow/clock_post.tcl
+STAMP_INPUTS_cts = flow/config.mk flow/clock_trunk.tcl flow/clock_post.tcl \
+	flow/chain_reference.tcl $(wildcard lp/chain_reference.tsv)
 
 $(FLOW_WORK)/cts.done: $(FLOW_WORK)/place.done $(call stamp,cts)
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_DEFS)/4_* $(FLOW_WORK)/route.done

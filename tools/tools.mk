@@ -58,7 +58,8 @@ SYNTH_PERIOD ?= 780
 
 STAMP_INPUTS_floorplan = constraints/kangaroo_csi_flow.sdc constraints/kangaroo_csi_func.sdc \
 	flow/config.mk flow/post_floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
-	flow/chain_banks.tcl flow/tapcell.tcl flow/pdn.tcl flow/stage_def.tcl
+	flow/chain_banks.tcl flow/tapcell.tcl flow/pdn.tcl flow/stage_def.tcl \
+	flow/chain_reference.tcl $(wildcard lp/chain_reference.tsv)
 
 $(FLOW_WORK)/floorplan.done: $(NETLIST) $(call stamp,floorplan)
 	rm -rf $(FLOW_RESULTS) $(FLOW_DEFS) $(FLOW_WORK)/place.done
