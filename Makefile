@@ -141,6 +141,7 @@ lp-checks: $(MACRO_VIEWS) lp-views views
 	$(MAKE) -C $(LP_TREE) --no-print-directory abutment context-hold reset-arc $(LP_VIEWS_ARGS) || status=1; \
 	$(MAKE) --no-print-directory lef-compare chain-clock abutment-mixed CANDIDATE_VIEWS=$(LP_VIEWS) \
 		CANDIDATE_SDC_DIR=$(LP_SDC_DIR) CANDIDATE_LAYOUT=$(LP_LAYOUT) COMPARE_WORK=build/lp/compare || status=1; \
+	tests/chain_reference/run.sh || status=1; \
 	exit $$status
 
 # OWN CHECKS
