@@ -267,6 +267,15 @@ report. A dash stands where a run measured nothing of that kind.
      - 0
      - -
      - `r28_lp_first_layout.rst`_
+   * - r29
+     - release 2.0 with release 1.1's chain banks; own checks of 2.0
+     - +19.7 (flow's timing)
+     - 0
+     - +17.3 (FF, flow's timing)
+     - -
+     - 0
+     - -
+     - `r29_lp_chain_reference.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -295,3 +304,4 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r26_power_baseline.rst: r26_power_baseline.rst
 .. _r27_lp_rtl.rst: r27_lp_rtl.rst
 .. _r28_lp_first_layout.rst: r28_lp_first_layout.rst
+.. _r29_lp_chain_reference.rst: r29_lp_chain_reference.rst
