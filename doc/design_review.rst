@@ -13,7 +13,9 @@ the views, not the RTL. Release 1.0 was in turn read as a hand-off, which
 gave the cases G1 to G6 in the third table. G1 changed the behaviour at a
 port and was fixed by the release 1.1 ECO. Release 1.1 was read as a
 hand-off in the same way, which gave the cases H1 to H5 in the fourth
-table; release 1.2 fixes them without changing the layout. A test or run is named only if it
+table; release 1.2 fixes them without changing the layout. The plan of the
+low-power release 2.0 was read before its RTL, which gave the cases P1 to
+P5 in the fifth table. A test or run is named only if it
 exists in this repository and passes; the others are listed as open.
 
 Model tests are in ``model/test_model.py`` and run with pytest. Bench runs
@@ -370,3 +372,54 @@ are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
        runs in both modes, and every README and release-note figure names
        the run that printed it.
      - runs r22, r23 and r25; the README
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The power target took 6.0 mW of a pool that the plan's table put at
+       8.75 mW before any gate's own power, with no measured duty.
+     - high
+     - The baseline splits the idle registers by clock, and the target of
+       25.0 mW of logic power is set from the free-running pool after each
+       gate's cost; the lane pool is reached by split gates.
+     - ``scripts/power/breakdown.py`` and ``tests/power`` (run r26); goal
+       ``logic_power_mw`` of ``kangaroo_csi-lp`` (23.56 mW, run r28)
+   * - P2
+     - An enable added to a register that reloads every cycle changes the
+       function after a reset, a discard or a drop, and the workload can't
+       show it.
+     - high
+     - No enable is added: every gated group already has a load enable in
+       the RTL. Each patched module is proved equal to release 1.1 from
+       reset.
+     - ``tests/lp_formal`` (every module and the top proved; a wrong enable
+       refuted), run r27; the bench on the 2.0 RTL (run r27)
+   * - P3
+     - At 8 flops a gate breaks even near a duty of 0.7, so inferred gates
+       on every enable register would cost power.
+     - medium
+     - Gates only on the listed groups, each with its measured duty and net
+       saving.
+     - the specification's table of gated groups (run r26)
+   * - P4
+     - A gate behind an RTL gate adds about 45 ps at SS and takes the
+       insertion past 350 ps.
+     - medium
+     - One gate level per sink; the lanes' idle registers hang on gates
+       split from the lane gate, with the lane's enable in theirs.
+     - the clock check's gate count (``tests/own_checks/clock``, a nested
+       gate fails); release 2.0 reads one level (run r29)
+   * - P5
+     - A 2.0 bank beside a 1.1 bank could be 60 ps apart across the join.
+     - medium
+     - The 2.0 chain banks keep release 1.1's flops, leaf buffers and trunk
+       taps, and arrive within 10 ps of 1.1's.
+     - ``make chain-clock`` (5.5 ps at SS, run r29; 11.3 ps before the fix,
+       run r28), its test; ``make abutment-mixed`` in both orders (run r29)

@@ -300,3 +300,22 @@ Configuration rules
 * Measurements must be scaled so that a port's energy over its 32 entries
   stays below 4 in Q1.15 units per antenna (a single path below about 0.354
   of full scale); louder ports are reported with clipped coefficients.
+
+Release 2.0 beside release 1.x
+==============================
+
+Release 2.0 (in progress, not signed off) is a clock-gated drop-in
+replacement for release 1.2. Its abstract equals release 1.1's (size, 199
+pins and their layers and places, ``make lef-compare``), its straps and
+memories are at the same places, and its function is proved equal to
+release 1.1's from reset. Its chain banks are release 1.1's flops, leaf
+buffers and trunk taps, and arrive within 5.5, 4.8 and 4.4 ps of release
+1.1's at SS, TT and FF (run r29), so that either release can stand west or
+east of the other with the modem's tree as balanced for 1.1. The abutment
+check passes for 2.0 beside 2.0 and for 2.0 west and east of 1.1, at every
+corner (run r29).
+
+Each instance is timed with its own release's views. Release 2.0's mean
+register arrival is 259.8, 196.4 and 161.7 ps at SS, TT and FF, against
+258.1, 194.6 and 159.7 ps for release 1.2, and its hand-off SDCs are moved
+by its own figures. The reset promise and its condition are the same.
