@@ -240,6 +240,15 @@ report. A dash stands where a run measured nothing of that kind.
      - 0
      - 23,604
      - `r24_release_eco.rst`_
+   * - r25
+     - ``make signoff`` of release 1.2 from a clean checkout; both SIGNOFF PASS
+     - +23.8
+     - 0
+     - +11.9 (FF)
+     - as r14
+     - 0
+     - 23,604
+     - `r25_clean_signoff.rst`_
    * - r26
      - power of release 1.1 by unit, clock and toggle rate
      - -
@@ -305,3 +314,4 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r27_lp_rtl.rst: r27_lp_rtl.rst
 .. _r28_lp_first_layout.rst: r28_lp_first_layout.rst
 .. _r29_lp_chain_reference.rst: r29_lp_chain_reference.rst
+.. _r25_clean_signoff.rst: r25_clean_signoff.rst
