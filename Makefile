@@ -82,16 +82,19 @@ ci: $(MACRO_VIEWS)
 
 # SIGN-OFF
 # Rebuilds every stage of release 1.0 to its final layout, the release 1.1
-# ECO on that layout and the hand-off views, then runs the sign-off command
-# on both configurations and the project's own checks. Every check runs, and
-# the target fails at the end if any of them failed.
+# ECO on that layout, release 2.0 in its copy and the hand-off views, then
+# runs the sign-off command on the three configurations and the project's
+# own checks. Every check runs, and the target fails at the end if any of
+# them failed.
 FINAL = $(FLOW_WORK)/eco/$(DESIGN)
 
-signoff: $(MACRO_VIEWS) eco eco-synth eco-layout views
+signoff: $(MACRO_VIEWS) eco eco-synth eco-layout views lp-views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j 4 --out build/signoff/full || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml -j 4 --out build/signoff/eco || status=1; \
+	signoff run signoff/$(DESIGN)_lp.toml -j 4 --out build/signoff/lp || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) lp-checks || status=1; \
 	exit $$status
 
 # RELEASE 2.0
