@@ -285,6 +285,15 @@ report. A dash stands where a run measured nothing of that kind.
      - 0
      - -
      - `r29_lp_chain_reference.rst`_
+   * - r30
+     - whole sign-off of release 2.0 with ``--record``; SIGNOFF PASS
+     - +16.9
+     - 0
+     - +16.8 (FF)
+     - -
+     - 0
+     - 23,935
+     - `r30_record_lp.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -315,3 +324,4 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r28_lp_first_layout.rst: r28_lp_first_layout.rst
 .. _r29_lp_chain_reference.rst: r29_lp_chain_reference.rst
 .. _r25_clean_signoff.rst: r25_clean_signoff.rst
+.. _r30_record_lp.rst: r30_record_lp.rst

@@ -31,3 +31,20 @@ kangaroo_csi-eco,setup_slack_ns,0.023808
 kangaroo_csi-eco,synth_cells,102640
 kangaroo_csi-eco,timed_endpoints,100680
 kangaroo_csi-eco,wire_length_um,654726
+kangaroo_csi-lp,bench_cycles,74685
+kangaroo_csi-lp,bench_latency_cycles,18340
+kangaroo_csi-lp,bench_report_cycles,18483
+kangaroo_csi-lp,cell_area_um2,17595.1
+kangaroo_csi-lp,core_area_um2,42447.6
+kangaroo_csi-lp,die_area_um2,43697.7
+kangaroo_csi-lp,excepted_endpoints,7
+kangaroo_csi-lp,exceptions,6
+kangaroo_csi-lp,hold_slack_ns,0.016782
+kangaroo_csi-lp,logic_power_mw,23.4547
+kangaroo_csi-lp,max_delays_ns,1.47
+kangaroo_csi-lp,period_ns,1
+kangaroo_csi-lp,power_mw,51.4786
+kangaroo_csi-lp,setup_slack_ns,0.016947
+kangaroo_csi-lp,synth_cells,104686
+kangaroo_csi-lp,timed_endpoints,100752
+kangaroo_csi-lp,wire_length_um,660942
