@@ -2,6 +2,53 @@
 Release notes
 =============
 
+Release 2.0 (in progress)
+=========================
+
+Release 2.0 is a clock-gated drop-in replacement for release 1.2. It is
+signed off in the project's build (runs r30 and r31) but has not yet run
+``make signoff`` from a clean checkout, so release 1.2 stays the hand-off.
+
+* 22 clock gates stop the clock of ten register groups that are idle most
+  of the workload (specification, section "Release 2.0"): the entries,
+  choices, running maximum and best candidate of ``csi_select``, the bank
+  pairs' address, write data and read hold, two field groups of
+  ``csi_control``, and the lanes' sample and Doppler registers on gates split
+  from the lane gate. Every group had a load enable already, so no enable
+  was added, and each patched module is proved equal to release 1.1 from
+  reset (run r27).
+* Logic power at the workload is 23.45 mW against 29.51 mW, below the goal
+  of 25.0 mW; the gated groups' registers fell from 4.43 to 0.19 mW and the
+  clock buffers by 2.2 mW (run r30).
+* The outline, pins, pin layers, straps, memories and their places are
+  release 1.1's, and the LEF compares equal. The chain banks keep release
+  1.1's flops, leaf buffers and trunk taps, and arrive within 5.5 ps of
+  release 1.1's at every corner (run r29).
+* The abutment check passes for 2.0 beside 2.0 and for 2.0 west and east of
+  1.1 at SS, TT and FF, and every own check of release 1.1 passes on 2.0
+  (run r29). The integration notes say how to mix the releases.
+* ``make lp-views`` writes the views of 2.0 into
+  ``build/lp/tree/build/views/handoff/``, as ``make views`` does for 1.2.
+
+Known limitations of release 2.0
+--------------------------------
+
+* No clean-checkout ``make signoff`` of the three releases has run yet.
+* Mutants 9 and 101 (a bit of ``u_select.iteration``) and 91 (the Doppler
+  registers of lane 2 loading outside ``return_valid``) survive the locked
+  bench, with 20, 29, 30 and 109, which survived on release 1.1 too. No
+  test of the project kills them yet.
+* The lane enable in the lane groups' gates can't be seen by the proofs or
+  the bench, since ``bank_line[3]`` and ``return_valid`` are only set while
+  the lane runs. The proofs hold ``scan_en`` at 0, so shift mode rests on
+  the scan shift check and sign-off's ``gatesim``.
+* The chain banks arrive 4 to 5 ps after release 1.1's, from the trunk's
+  routing and the slew at the end taps; the chain port registers sit 15.4 ps
+  from 2.0's own mean at SS, within 30 ps.
+* The stream, request, power and coefficient pipes and the select datapath
+  reload every cycle and are not gated; they would need added enables.
+* Setup slack fell from +23.8 to +16.9 ps.
+
 Release 1.2
 ===========
 
