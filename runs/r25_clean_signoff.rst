@@ -39,9 +39,9 @@ Sign-off
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS kangaroo_csi-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-The lock check had nothing to compare in the clean clone, whose folder has
-no locked copy beside it (``N/A lock: there is no ../shared/lock``). In the
-project's own runs r23 and r24 it passed.
+The lock check read N/A in the clean clone, whose folder has no locked copy
+beside it, so nothing was compared there. In the project's own runs r23 and
+r24 it passed.
 
 Own checks
 ==========

@@ -30,9 +30,8 @@ took 1 min 45 s and passed. Every job of ``lp/formal/jobs.txt`` read::
 
 for ``csi_select``, ``csi_bank_pair`` and ``csi_control``, the four lanes,
 the top, and ``csi_select`` and ``csi_lane`` at N = 2 and 8. The copy whose
-gate for ``best`` lacks ``clear_best`` was refuted::
+gate for ``best`` lacks ``clear_best`` was refuted with exit 1 in one second::
 
-    select: NOT-EQUIVALENT (exit 1) [eqcheck exit 1, 1 s]
       counterexample: choice_atom[2] differs after 18 cycles from reset
     PASS: the patch is proved and the wrong enable is refuted
 
