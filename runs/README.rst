@@ -294,6 +294,15 @@ report. A dash stands where a run measured nothing of that kind.
      - 0
      - 23,935
      - `r30_record_lp.rst`_
+   * - r31
+     - release bars of release 2.0; SIGNOFF PASS
+     - +16.9
+     - 0
+     - +16.8 (FF)
+     - -
+     - 0
+     - 23,935
+     - `r31_release_lp.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -325,3 +334,4 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r29_lp_chain_reference.rst: r29_lp_chain_reference.rst
 .. _r25_clean_signoff.rst: r25_clean_signoff.rst
 .. _r30_record_lp.rst: r30_record_lp.rst
+.. _r31_release_lp.rst: r31_release_lp.rst
