@@ -15,8 +15,8 @@ It took 43 minutes and ended::
     SIGNOFF PASS kangaroo_csi-lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every figure equals run r30's, and the record check matched the 19 rows of
-``runs/signoff.csv`` for the configuration. The same mutants survived, as
-the mutant draw is fixed for an RTL.
+``runs/signoff.csv`` for the configuration. The mutants check reported the
+same survivors as run r30.
 
 Release 2.0 still lacks the clean-checkout ``make signoff`` of all three
 releases, so release 1.2 stays the hand-off.
