@@ -108,6 +108,57 @@ Power by group
      - 29.537
      - 23.479
 
+The registers of each gated group, from the ``now`` column of the two
+runs' ``candidates.tsv``:
+
+.. list-table:: Register power of the gated groups (mW)
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - 1.1
+     - 2.0
+   * - ``csi_select`` entries and stored choices
+     - 684
+     - 0.786
+     - 0.001
+   * - bank pair address and write data
+     - 576
+     - 0.656
+     - 0.041
+   * - bank pair read hold
+     - 256
+     - 0.299
+     - 0.020
+   * - ``csi_select`` choice
+     - 111
+     - 0.128
+     - 0.000
+   * - ``csi_select`` running maximum
+     - 54
+     - 0.062
+     - 0.001
+   * - ``csi_control`` packet
+     - 48
+     - 0.059
+     - 0.000
+   * - ``csi_control`` pass and update fields
+     - 47
+     - 0.056
+     - 0.000
+   * - ``csi_select`` best candidate
+     - 40
+     - 0.047
+     - 0.004
+   * - lane sample registers
+     - 1,024
+     - 1.082
+     - 0.029
+   * - lane Doppler registers
+     - 1,152
+     - 1.254
+     - 0.097
+
 The gated groups' registers went from 4.43 to 0.19 mW and the clock buffers
 lost 2.20 mW; the enable logic and synthesis's other mapping added 0.42 mW
 of other cells.
