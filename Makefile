@@ -109,7 +109,7 @@ LP_HOLD_TARGET_PS ?= 12
 LP_VIEWS_ARGS = VIEWS_DEF=build/flow/eco/$(DESIGN).def VIEWS_GDS=build/flow/eco/$(DESIGN).gds VIEWS_SDC_DIR=constraints
 LP_SIGNOFF_VARS = -D tree=$(LP_TREE) -D layout=$(LP_TREE)/build/flow/eco
 
-.PHONY: lp-tree lp-place lp-layout lp-views lp-checks lp-ci
+.PHONY: lp-tree lp-place lp-layout lp-views lp-checks lp-gate-reset lp-ci
 
 lp-tree:
 	scripts/lp_tree.sh $(LP_TREE)
@@ -145,7 +145,13 @@ lp-checks: $(MACRO_VIEWS) lp-views views
 	$(MAKE) --no-print-directory lef-compare chain-clock abutment-mixed CANDIDATE_VIEWS=$(LP_VIEWS) \
 		CANDIDATE_SDC_DIR=$(LP_SDC_DIR) CANDIDATE_LAYOUT=$(LP_LAYOUT) COMPARE_WORK=build/lp/compare || status=1; \
 	tests/chain_reference/run.sh || status=1; \
+	$(MAKE) --no-print-directory lp-gate-reset || status=1; \
 	exit $$status
+
+# The gate-level reset case on the release 2.0 netlist, in a folder of its own.
+lp-gate-reset: $(MACRO_VIEWS) lp-layout
+	GATE_RESET_WORK=build/lp/gate_reset tests/gate_reset/run.sh $(LP_LAYOUT).v $(LP_LAYOUT).spef \
+		$(LP_SDC_DIR)/$(DESIGN)_func.sdc
 
 # OWN CHECKS
 # Those of one layout first, for each release, then the hand-off views with

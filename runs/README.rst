@@ -303,6 +303,15 @@ report. A dash stands where a run measured nothing of that kind.
      - 0
      - 23,935
      - `r31_release_lp.rst`_
+   * - r32
+     - gate-level reset case on release 2.0; passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r32_gate_reset_2v0.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -335,3 +344,4 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r25_clean_signoff.rst: r25_clean_signoff.rst
 .. _r30_record_lp.rst: r30_record_lp.rst
 .. _r31_release_lp.rst: r31_release_lp.rst
+.. _r32_gate_reset_2v0.rst: r32_gate_reset_2v0.rst

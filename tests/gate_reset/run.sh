@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 netlist=${1:-build/eco/layout/kangaroo_csi.v}
 spef=${2:-build/eco/layout/kangaroo_csi.spef}
 sdc=${3:-build/eco/src/constraints/kangaroo_csi_func.sdc}
-work=build/gate_reset
+work=${GATE_RESET_WORK:-build/gate_reset}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 flow_config=flow/config.mk
 memory_libs="build/views/fakeram_256x64.lib build/views/fakeram7_128x64.lib"
