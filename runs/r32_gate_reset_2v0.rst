@@ -59,7 +59,8 @@ The cause of the shorter arc in 2.0 was not traced.
 
 The bench regression at N = 2 and 8 (``scripts/regress_lanes.sh``) also ran
 in the 2.0 copy and passed every run, with the same figures as release 1.x:
-latency 35,771 cycles at N = 2 and 9,952 at N = 8.
+on the ``workload_n2`` case a latency of 35,771 cycles at N = 2 and 10,186
+at N = 8, and 9,952 on the ``workload`` case at N = 8.
 
 Not covered, as in run r21: TT, OCV derates, the input driver, and falls
 closer to the synchronizer's edge than its checks allow.
