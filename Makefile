@@ -64,12 +64,14 @@ picture-test: $(ECO_LAYOUT)/eco.done
 	tests/picture/run.sh $(ECO_LAYOUT)/$(DESIGN).def $(views_lefs)
 
 # CONTINUOUS INTEGRATION
-# The reference model, the bench with its mutants, the release 1.1 bench on
-# the patched copy, the lane-count regression, the flow through placement
-# with its checks, the equivalence proof of the placed netlist, the sign-off
-# constraints on the placed DEF, and the same for release 2.0.
+# The reference model, the generated case of the choice bench, both benches
+# with their mutants, the release 1.1 bench on the patched copy, the
+# lane-count regression, the flow through placement with its checks, the
+# equivalence proof of the placed netlist, the sign-off constraints on the
+# placed DEF, and the same for release 2.0.
 ci: $(MACRO_VIEWS)
 	python3 -m pytest -q model
+	python3 tests/choice_bench/make_cases.py --check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 	$(MAKE) eco-src
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function
@@ -123,11 +125,11 @@ lp-layout: lp-tree
 lp-views: lp-layout
 	$(MAKE) -C $(LP_TREE) --no-print-directory views $(LP_VIEWS_ARGS)
 
-# Release 2.0 in CI: the bench on its RTL, the proofs of its gates, the flow
+# Release 2.0 in CI: both benches on its RTL, the proofs of its gates, the flow
 # through placement with the placement and floorplan checks, the proof of
 # its placed netlist and the early sign-off checks.
 lp-ci: $(MACRO_VIEWS) lp-tree
-	signoff run signoff/$(DESIGN)_lp.toml $(LP_SIGNOFF_VARS) --only lock,design,bench --out build/signoff/ci_lp_function
+	signoff run signoff/$(DESIGN)_lp.toml $(LP_SIGNOFF_VARS) --only lock,design,bench,coverage --out build/signoff/ci_lp_function
 	tests/lp_formal/run.sh
 	$(MAKE) -C $(LP_TREE) --no-print-directory check-place check-floorplan equivalence THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN)_lp.toml $(LP_SIGNOFF_VARS) --early $(LP_TREE)/build/flow/def/3_5_place_dp.def \

@@ -312,6 +312,15 @@ report. A dash stands where a run measured nothing of that kind.
      - -
      - -
      - `r32_gate_reset_2v0.rst`_
+   * - r33
+     - second bench for the survivors; mutant 101 of release 2.0 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r33_choice_bench.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -345,3 +354,4 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r30_record_lp.rst: r30_record_lp.rst
 .. _r31_release_lp.rst: r31_release_lp.rst
 .. _r32_gate_reset_2v0.rst: r32_gate_reset_2v0.rst
+.. _r33_choice_bench.rst: r33_choice_bench.rst
