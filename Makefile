@@ -57,8 +57,8 @@ macro-views: $(MACRO_VIEWS)
 # the clock trunk and the M8 and M9 straps.
 .PHONY: picture-layout picture-test
 
-picture-layout: $(ECO_LAYOUT)/eco.done scripts/picture_layout.py
-	python3 scripts/picture_layout.py --def $(ECO_LAYOUT)/$(DESIGN).def --output doc/images/layout.png --lef $(views_lefs)
+picture-layout: lp-layout scripts/picture_layout.py
+	python3 scripts/picture_layout.py --def $(LP_LAYOUT).def --output doc/images/layout.png --lef $(views_lefs)
 
 picture-test: $(ECO_LAYOUT)/eco.done
 	tests/picture/run.sh $(ECO_LAYOUT)/$(DESIGN).def $(views_lefs)

@@ -390,7 +390,7 @@ are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
        25.0 mW of logic power is set from the free-running pool after each
        gate's cost; the lane pool is reached by split gates.
      - ``scripts/power/breakdown.py`` and ``tests/power`` (run r26); goal
-       ``logic_power_mw`` of ``kangaroo_csi-lp`` (23.56 mW, run r28)
+       ``logic_power_mw`` of ``kangaroo_csi-lp`` (23.45 mW, run r30)
    * - P2
      - An enable added to a register that reloads every cycle changes the
        function after a reset, a discard or a drop, and the workload can't

@@ -11,8 +11,10 @@ named in the release notes unless a run is given.
 Hand-off views
 ==============
 
-``make views`` writes the views of release 1.1, from the ECO's final
-layout and constraints, into ``build/views/handoff/``:
+``make views`` writes the views of release 1.1 and 1.2, from the ECO's
+final layout and constraints, into ``build/views/handoff/``. Release 2.0,
+the current hand-off, has the same files (section "Release 2.0 beside
+release 1.x"):
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +306,8 @@ Configuration rules
 Release 2.0 beside release 1.x
 ==============================
 
-Release 2.0 (in progress, not signed off) is a clock-gated drop-in
-replacement for release 1.2. Its abstract equals release 1.1's (size, 199
+Release 2.0 is the current hand-off, a clock-gated drop-in replacement for
+release 1.2 (runs r30, r31 and r34). Its abstract equals release 1.1's (size, 199
 pins and their layers and places, ``make lef-compare``), its straps and
 memories are at the same places, and its function is proved equal to
 release 1.1's from reset. Its chain banks are release 1.1's flops, leaf
@@ -318,4 +320,19 @@ corner (run r29).
 Each instance is timed with its own release's views. Release 2.0's mean
 register arrival is 259.8, 196.4 and 161.7 ps at SS, TT and FF, against
 258.1, 194.6 and 159.7 ps for release 1.2, and its hand-off SDCs are moved
-by its own figures. The reset promise and its condition are the same.
+by its own figures: ``rst_n`` at 259.8, 196.4 and 161.7 ps, and the bound
+to ``rpt_tvalid`` at 710.2, 773.6 and 808.3 ps. The reset promise and its
+condition are the same. Its arc from ``rst_n`` to ``rpt_tvalid`` is 148.2,
+104.0 and 78.9 ps in the models (run r29), and the gate-level case passes
+on its netlist at SS and FF (run r32).
+
+Its clock reaches every sink within 311.5, 233.7 and 191.5 ps, with a
+skew of 42.0, 31.0 and 25.5 ps, and its chain port registers lie within
+15.4, 12.5 and 10.3 ps of its mean (run r29). The clock-tree arcs of the 2.0
+models differ from the release 1.2 figures in section "Clock", so the top
+takes them from the 2.0 models.
+
+Release 2.0's views have the same file names as release 1.2's and are
+written by ``make lp-views`` into ``build/lp/tree/build/views/handoff/``.
+Everything else on this page holds for both releases, with the figures of
+the release in hand.

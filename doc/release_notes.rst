@@ -2,12 +2,15 @@
 Release notes
 =============
 
-Release 2.0 (in progress)
-=========================
+Release 2.0
+===========
 
-Release 2.0 is a clock-gated drop-in replacement for release 1.2. It is
-signed off in the project's build (runs r30 and r31) but has not yet run
-``make signoff`` from a clean checkout, so release 1.2 stays the hand-off.
+Release 2.0 is the hand-off. It is a clock-gated drop-in replacement for
+release 1.2, with the same function, outline, pins, straps and memories. It
+signed off whole with ``--record`` and passed the release bars in the
+project's build (runs r30 and r31), and ``make signoff`` from a clean
+checkout built and signed off releases 1.0, 1.1 and 2.0 with every own
+check (run r34).
 
 * 22 clock gates stop the clock of ten register groups that are idle most
   of the workload (specification, section "Release 2.0"): the entries,
@@ -26,18 +29,102 @@ signed off in the project's build (runs r30 and r31) but has not yet run
   release 1.1's at every corner (run r29).
 * The abutment check passes for 2.0 beside 2.0 and for 2.0 west and east of
   1.1 at SS, TT and FF, and every own check of release 1.1 passes on 2.0
-  (run r29). The integration notes say how to mix the releases.
-* ``make lp-views`` writes the views of 2.0 into
-  ``build/lp/tree/build/views/handoff/``, as ``make views`` does for 1.2.
+  (run r29). The gate-level reset case passes on the 2.0 netlist at SS and
+  FF (run r32). The integration notes say how to mix the releases.
+* A second bench (``tests/choice_bench``) catches mutant 101 of the 2.0
+  draw, which the locked bench misses (run r33).
+
+Views of release 2.0
+--------------------
+
+``make lp-views`` writes them into ``build/lp/tree/build/views/handoff/``,
+with the same file names as release 1.2's views below. The hand-off SDCs
+move the port budgets by 2.0's own mean register arrival (259.8, 196.4 and
+161.7 ps at SS, TT and FF).
+
+Before and after
+----------------
+
+.. list-table:: Release 1.2 (run r23) against release 2.0 (run r30)
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 2.0
+   * - logic power at the workload, TT
+     - 29.51 mW
+     - 23.45 mW
+   * - power with the memories' assumed figures (estimate)
+     - 57.54 mW
+     - 51.48 mW
+   * - setup, worst of both modes and three corners
+     - +23.8 ps
+     - +16.9 ps
+   * - hold, worst
+     - +11.9 ps (FF)
+     - +16.8 ps (FF)
+   * - cells after synthesis / placed
+     - 102,640 / 114,803
+     - 104,686 / 118,373
+   * - clock insertion / skew at SS
+     - 310.8 / 36.7 ps
+     - 311.5 / 42.0 ps
+   * - sign-off verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 28 checks (no ``frozen``: 2.0 is a new layout)
+
+.. list-table:: Register power of the gated groups at the workload (mW; runs r26 and r30)
+   :header-rows: 1
+
+   * - Group
+     - 1.1 and 1.2
+     - 2.0
+   * - ``csi_select`` entries and stored choices
+     - 0.786
+     - 0.001
+   * - bank pair address and write data
+     - 0.656
+     - 0.041
+   * - bank pair read hold
+     - 0.299
+     - 0.020
+   * - ``csi_select`` choice
+     - 0.128
+     - 0.000
+   * - ``csi_select`` running maximum
+     - 0.062
+     - 0.001
+   * - ``csi_control`` packet
+     - 0.059
+     - 0.000
+   * - ``csi_control`` pass and update fields
+     - 0.056
+     - 0.000
+   * - ``csi_select`` best candidate
+     - 0.047
+     - 0.004
+   * - lane sample registers
+     - 1.082
+     - 0.029
+   * - lane Doppler registers
+     - 1.254
+     - 0.097
 
 Known limitations of release 2.0
 --------------------------------
 
-* No clean-checkout ``make signoff`` of the three releases has run yet.
-* Mutants 9 and 101 (a bit of ``u_select.iteration``) and 91 (the Doppler
-  registers of lane 2 loading outside ``return_valid``) survive the locked
-  bench, with 20, 29, 30 and 109, which survived on release 1.1 too. No
-  test of the project kills them yet.
+Those of release 1.2 still hold, with these changes and additions.
+
+* Mutants 9 (a bit of ``u_select.iteration`` inverted) and 91 (the Doppler
+  registers of lane 2 loading outside ``return_valid``) survive both
+  benches, with 20, 29, 30 and 109 as on release 1.x. No input in
+  functional mode shows them; ``tests/choice_bench/README.rst`` gives each
+  reason, which is read against the RTL and not proved. 9 and 91 show with
+  ``scan_en`` at 1 outside reset. At a release only the locked bench counts,
+  and 2.0 holds 26 of 30 and 17 of 20.
+* From an all-ones start with assertions compiled in, the assertion
+  ``one_lane_a_slot`` of ``csi_inter`` fires before the first internal
+  reset, in both benches and on every release (run r33).
 * The lane enable in the lane groups' gates can't be seen by the proofs or
   the bench, since ``bank_line[3]`` and ``return_valid`` are only set while
   the lane runs. The proofs hold ``scan_en`` at 0, so shift mode rests on
@@ -48,14 +135,19 @@ Known limitations of release 2.0
 * The stream, request, power and coefficient pipes and the select datapath
   reload every cycle and are not gated; they would need added enables.
 * Setup slack fell from +23.8 to +16.9 ps.
+* The ``rtl`` equivalence check rests on 20,000 random cycles for 2,311 of
+  60,201 compare points (run r30).
+* The 2.0 layout places 118,373 cells against the estimate of about 50,000
+  (``signoff/pending``, row ``placed_cells``).
 
 Release 1.2
 ===========
 
-Release 1.2 is the hand-off. Its layout, netlist and timing models are those
-of release 1.1, and the final DEF is byte-equal to release 1.1's (MD5
-940cca49…). It corrects what release 1.1 handed over, after a reading of
-release 1.1 as a hand-off (design review, cases H1 to H5).
+Release 1.2 was the hand-off before release 2.0, and it stays available.
+Its layout, netlist and timing models are those of release 1.1, and the
+final DEF is byte-equal to release 1.1's (MD5 940cca49…). It corrects
+what release 1.1 handed over, after a reading of release 1.1 as a hand-off
+(design review, cases H1 to H5).
 
 * The reset promise at the report port has its condition. ``rpt_tvalid`` is
   low at the edge of cycle 0 when ``rst_n`` comes from a ``clk`` register
@@ -82,6 +174,141 @@ The ECO configuration ran whole with ``--record`` and read SIGNOFF PASS with
 release 1.1's figures (run r23), and the release bars passed on it (run
 r24). ``make signoff`` from a clean checkout rebuilt releases 1.0 and 1.1
 byte for byte and signed both off (run r25).
+
+Figures of release 1.2
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+     - Source
+   * - Setup, 5% OCV, 30 ps uncertainty, both modes, SS, TT, FF
+     - 1.0 GHz; not below release 1.0's +23.8 ps
+     - +23.8 ps (functional, SS); TNS 0
+     - sign-off ``slack``, goal ``setup_slack_ns`` (run r23)
+   * - Hold, 8 ps uncertainty, both modes, SS, TT, FF
+     - >= 10 ps
+     - +11.9 ps (FF); release 1.0 had +4.6 ps
+     - sign-off ``slack``, goal ``hold_slack_ns`` (run r23)
+   * - ``rpt_tvalid`` while ``rst_n`` is low
+     - 0 in every cycle
+     - 0; the bench's check fails on release 1.0
+     - sign-off ``bench`` (run r23); run r13
+   * - ``rpt_tvalid`` at the edge of cycle 0, ``rst_n`` from a ``clk``
+       register
+     - low at the packer's required time
+     - low at every point, 68.6 ps to spare at SS with the register's delay
+       at the mean arrival; fails without the gate
+     - ``make gate-reset`` (run r21)
+   * - Arc from ``rst_n`` to ``rpt_tvalid``
+     - ``520 - A``: 232.5, 305.4, 344.9 ps at SS, TT, FF
+     - 203.7, 138.9, 102.4 ps
+     - block timing (run r19)
+   * - The arc in the Liberty models against flat timing
+     - 10 ps
+     - 0.1 ps at SS, TT and FF (202.5, 138.1, 102.0 ps, falling)
+     - ``make reset-arc`` (run r22)
+   * - ECO: cells added, cells of release 1.0 moved
+     - 8 at most, none
+     - 3 added (gate, its ``rst_n`` buffer, one hold buffer); none moved, removed or resized
+     - sign-off ``frozen``, goal ``cells_added`` (run r23)
+   * - Slack at memory pins, setup at SS and hold at FF (estimate)
+     - >= 0 ps
+     - setup +485.8 ps, hold +14.4 ps at the inputs
+     - ``scripts/memory_slack.sh`` (run r25)
+   * - Outline
+     - 4:1; 43,000 to 44,000 um2
+     - 418.08 x 104.52 um, 43,698 um2
+     - sign-off ``placement`` (run r23); ``make check-floorplan`` (run r16)
+   * - Starting utilization
+     - 53%
+     - 52.76%
+     - ``make check-floorplan`` (run r16)
+   * - Report interval at N = 4, a full packet waiting
+     - 24,000 cycles
+     - 18,483 cycles
+     - sign-off ``bench``, run ``workload`` (run r23)
+   * - Report latency at N = 4
+     - 22,528 cycles
+     - 18,340 cycles
+     - sign-off ``bench``, run ``workload`` (run r23)
+   * - Report latency at N = 2 and 8
+     - 40,960 and 13,312 cycles
+     - 35,771 and 10,186 cycles
+     - ``scripts/regress_lanes.sh`` (run r16)
+   * - SLVT share of cells
+     - 28%
+     - 7.9%
+     - ``scripts/check_vt_share.py`` (run r25)
+   * - Clock insertion at SS, TT, FF, every sink
+     - 350 ps
+     - 310.8, 232.7, 190.2 ps
+     - ``scripts/check_clock.sh`` (run r25)
+   * - Clock skew at SS, TT, FF, memory clock pins included
+     - 80 ps
+     - 36.7, 28.2, 24.4 ps
+     - ``scripts/check_clock.sh`` (run r25)
+   * - Chain port registers from the mean arrival at SS, TT, FF
+     - 30 ps
+     - 11.6, 9.7, 8.3 ps
+     - ``scripts/check_clock.sh`` (run r25)
+   * - Static IR drop per rail (estimate)
+     - 3%; the macro's share 1.5%
+     - VDD 1.00% (7.01 mV), VSS 1.02% (7.12 mV) at 57.5 mW
+     - sign-off ``ir`` (run r23)
+   * - Power (estimate)
+     - none
+     - 57.5 mW, of which memories 28.0 mW
+     - sign-off ``power`` (run r23)
+   * - Liberty models against flat timing, two abutted instances
+     - 10 ps
+     - 0.7, 0.5, 0.3 ps at SS, TT, FF; setup and hold met
+     - ``make abutment`` (run r22)
+   * - Hand-off SDC against the budgets, every port and bound, each corner
+       and mode
+     - 0.5 ps
+     - 0.02 to 0.03 ps, ``rst_n`` included
+     - ``make abutment`` (run r22)
+   * - Hold lost in context, two abutted instances, every endpoint, both
+       modes
+     - none
+     - 0.05 ps at most (functional), 0.003 ps (shift)
+     - ``make context-hold`` (run r22)
+   * - Pins and straps across an abutment
+     - meet
+     - 70 chain pins meet; M8 and M9 keep the 10.72 um pitch
+     - ``make abutment`` (run r22)
+   * - Placed cells
+     - about 50,000 (estimate)
+     - 114,803 standard cells placed; 102,640 after synthesis of the ECO RTL
+     - sign-off ``placement`` and ``size`` (run r23)
+   * - Bench, coverage, mutants
+     - sign-off bars
+     - 14 of 14 items; lines 99.0%, branches 97.9%; mutants 27 of 30 and 19 of 20
+     - sign-off ``bench``, ``coverage``, ``mutants`` (run r23)
+   * - Scan shift through every chain
+     - 8 chains
+     - 8 chains of 2,468 flops shift
+     - ``tools/scan_shift.sh`` (run r25)
+   * - No unknown control output after reset (RTL, netlist)
+     - none
+     - none
+     - ``tools/reset_xprop.sh`` (run r25)
+   * - Equivalence of the final netlist with the synthesized ECO RTL
+     - proved
+     - proved
+     - sign-off ``equiv`` (run r23)
+   * - Equivalence of the final netlist with the ECO RTL
+     - proved
+     - not a full proof: 2,304 of 60,201 compare points, all registers behind the split multipliers and their sums, rest on 20,000 random cycles, with no difference
+     - sign-off ``rtl`` (run r23)
+   * - DRC and LVS of the GDS
+     - no class beyond a stock block's
+     - 0 judged markers; LVS by tracing the metal to the cells' pins
+     - sign-off ``drc`` and ``lvs`` (run r23)
 
 Changed views of release 1.2
 ----------------------------

@@ -321,6 +321,15 @@ report. A dash stands where a run measured nothing of that kind.
      - -
      - -
      - `r33_choice_bench.rst`_
+   * - r34
+     - ``make signoff`` of 1.0, 1.1 and 2.0 from a clean checkout; three SIGNOFF PASS
+     - +16.9
+     - 0
+     - +16.8 (FF)
+     - -
+     - 0
+     - 23,935
+     - `r34_clean_signoff.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -355,3 +364,4 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r31_release_lp.rst: r31_release_lp.rst
 .. _r32_gate_reset_2v0.rst: r32_gate_reset_2v0.rst
 .. _r33_choice_bench.rst: r33_choice_bench.rst
+.. _r34_clean_signoff.rst: r34_clean_signoff.rst
