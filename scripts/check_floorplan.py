@@ -249,7 +249,7 @@ def reachable(design, net, pins):
                     found.append(("PIN", pin))
                 continue
             master = design.components[inst]["master"]
-            if re.match(r"(BUF|INV|HB)", master) and pin == "A":
+            if re.match(r"(BUF|INV|HB|CKINV)", master) and pin == "A":
                 queue.append(design.net_of.get((inst, "Y")))
             elif pin in pins and re.match(r"(SDFH|ICG)", master):
                 found.append((inst, pin))
