@@ -155,6 +155,71 @@ lp-gate-reset: $(MACRO_VIEWS) lp-layout
 	GATE_RESET_WORK=build/lp/gate_reset tests/gate_reset/run.sh $(LP_LAYOUT).v $(LP_LAYOUT).spef \
 		$(LP_SDC_DIR)/$(DESIGN)_func.sdc
 
+# RELEASE 3.0
+# The 1.2 GHz speed grade of release 2.0, built in a copy with the patches of
+# eco/, lp/ and g1200/ in build/g1200/tree. Its RTL and flow scripts are
+# those of 2.0, and its constraints set the 833 ps period.
+G3_TREE      = build/g1200/tree
+G3_LAYOUT    = $(G3_TREE)/build/flow/eco/$(DESIGN)
+G3_VIEWS     = $(G3_TREE)/build/views/handoff
+G3_SDC_DIR   = $(G3_TREE)/constraints
+G3_VIEWS_ARGS = $(LP_VIEWS_ARGS)
+G3_SIGNOFF_VARS = -D tree=$(G3_TREE) -D layout=$(G3_TREE)/build/flow/eco
+
+# Release 3.0 in an array at 1.0 GHz: its layout with the constraints of 2.0.
+G3_VIEWS_1000 = $(G3_TREE)/build/views/handoff_1000
+G3_VIEWS_1000_ARGS = VIEWS_DEF=build/flow/eco/$(DESIGN).def VIEWS_GDS=build/flow/eco/$(DESIGN).gds \
+	VIEWS_SDC_DIR=$(CURDIR)/$(LP_SDC_DIR) VIEWS_DIR=build/views/handoff_1000 VIEWS_WORK=build/views/work_1000
+
+.PHONY: g1200-tree g1200-place g1200-layout g1200-views g1200-checks g1200-gate-reset g1200-ci
+
+g1200-tree:
+	scripts/lp_tree.sh $(G3_TREE) eco lp g1200
+
+g1200-place: g1200-tree
+	$(MAKE) -C $(G3_TREE) --no-print-directory place check-place check-floorplan THREADS=$(THREADS)
+
+g1200-layout: g1200-tree
+	$(MAKE) -C $(G3_TREE) --no-print-directory eco ECO_HOLD_TARGET=$(LP_HOLD_TARGET_PS) THREADS=$(THREADS)
+
+g1200-views: g1200-layout lp-tree
+	$(MAKE) -C $(G3_TREE) --no-print-directory views $(G3_VIEWS_ARGS)
+	$(MAKE) -C $(G3_TREE) --no-print-directory views $(G3_VIEWS_1000_ARGS)
+
+# Release 3.0 in CI: its limits against the release limits, its RTL against
+# 2.0's (so 2.0's gate proofs cover it), both benches, the flow through
+# placement with its checks, the proof of the placed netlist and the early
+# sign-off checks.
+g1200-ci: $(MACRO_VIEWS) g1200-tree lp-tree
+	tests/limits_1200/run.sh
+	diff -r $(LP_TREE)/rtl $(G3_TREE)/rtl
+	signoff run signoff/$(DESIGN)_1200.toml $(G3_SIGNOFF_VARS) --only lock,design,bench,coverage --out build/signoff/ci_g1200_function
+	$(MAKE) -C $(G3_TREE) --no-print-directory check-place check-floorplan equivalence THREADS=$(THREADS)
+	signoff run signoff/$(DESIGN)_1200.toml $(G3_SIGNOFF_VARS) --early $(G3_TREE)/build/flow/def/3_5_place_dp.def \
+		--out build/signoff/ci_g1200_early
+
+# The own checks of 2.0 on release 3.0, then 3.0 against 2.0: the chain
+# banks' clock, the abstract, and the abutment of 3.0 beside 2.0 in both
+# orders at 1.0 GHz. The pair of 3.0 beside 3.0 at 833 ps is the abutment
+# check of its own views.
+g1200-checks: $(MACRO_VIEWS) g1200-views lp-views
+	status=0; \
+	$(MAKE) --no-print-directory layout-checks LAYOUT=$(G3_LAYOUT) CONFIG=signoff/$(DESIGN)_1200.toml \
+		SDC=$(G3_SDC_DIR)/$(DESIGN)_func.sdc CHECKS=build/g1200/checks \
+		CHECK_RTL="$(addprefix $(G3_TREE)/,$(RTL_FILES))" || status=1; \
+	$(MAKE) -C $(G3_TREE) --no-print-directory abutment context-hold reset-arc $(G3_VIEWS_ARGS) || status=1; \
+	$(MAKE) --no-print-directory lef-compare chain-clock abutment-mixed \
+		REFERENCE_VIEWS=$(LP_VIEWS) REFERENCE_SDC_DIR=$(LP_SDC_DIR) REFERENCE_LAYOUT=$(LP_LAYOUT) \
+		CANDIDATE_VIEWS=$(G3_VIEWS_1000) CANDIDATE_SDC_DIR=$(LP_SDC_DIR) CANDIDATE_LAYOUT=$(G3_LAYOUT) \
+		COMPARE_WORK=build/g1200/compare || status=1; \
+	$(MAKE) --no-print-directory g1200-gate-reset || status=1; \
+	exit $$status
+
+# The gate-level reset case on the release 3.0 netlist at 833 ps.
+g1200-gate-reset: $(MACRO_VIEWS) g1200-layout
+	GATE_RESET_WORK=build/g1200/gate_reset tests/gate_reset/run.sh $(G3_LAYOUT).v $(G3_LAYOUT).spef \
+		$(G3_SDC_DIR)/$(DESIGN)_func.sdc
+
 # OWN CHECKS
 # Those of one layout first, for each release, then the hand-off views with
 # the reset arc of the models, and the tests of the checks themselves.

@@ -2,18 +2,22 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=${1:?usage: scripts/lp_tree.sh OUT_DIR}
+out=${1:?usage: scripts/lp_tree.sh OUT_DIR [PATCH_DIR...]}
+shift
+# The folders whose patches apply, in order: release 2.0 by default, release
+# 3.0 with g1200 after them.
+patch_dirs=${*:-eco lp}
 
 # COPY
-# Release 2.0 is built by the project's own make rules and flow scripts in a
-# copy of the project, with the release 1.1 and 2.0 patches applied to its
-# RTL, bench and constraints. Only files whose content changed are replaced,
-# and the copy's build folder is left alone.
+# Releases 2.0 and 3.0 are built by the project's own make rules and flow
+# scripts in a copy of the project, with the patches of the earlier releases
+# and their own applied to its RTL, bench and constraints. Only files whose
+# content changed are replaced, and the copy's build folder is left alone.
 next="$out.next"
 rm -rf "$next"
 mkdir -p "$next"
-cp -r Makefile design.json flow tools scripts constraints rtl tb tests signoff eco lp "$next/"
-for patch in eco/*.patch lp/*.patch; do
+cp -r Makefile design.json flow tools scripts constraints rtl tb tests signoff eco lp g1200 "$next/"
+for patch in $(for dir in $patch_dirs; do ls "$dir"/*.patch; done); do
     patch -p1 --no-backup-if-mismatch --batch -d "$next" < "$patch" > /dev/null \
         || { echo "lp_tree: $patch does not apply" >&2; exit 1; }
 done
