@@ -330,6 +330,24 @@ report. A dash stands where a run measured nothing of that kind.
      - 0
      - 23,935
      - `r34_clean_signoff.rst`_
+   * - r35
+     - release 2.0's routed layout timed at 833 ps, no new layout
+     - -147.3
+     - -233,913
+     - +17.3 (FF)
+     - -
+     - -
+     - 23,966
+     - `r35_speed_baseline.rst`_
+   * - r36
+     - first release 3.0 layout at 833 ps, routed; sign-off slack alone
+     - +20.3
+     - 0
+     - +13.1 (FF)
+     - 1
+     - 0
+     - 24,173
+     - `r36_g1200_first_layout.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -365,3 +383,5 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r32_gate_reset_2v0.rst: r32_gate_reset_2v0.rst
 .. _r33_choice_bench.rst: r33_choice_bench.rst
 .. _r34_clean_signoff.rst: r34_clean_signoff.rst
+.. _r35_speed_baseline.rst: r35_speed_baseline.rst
+.. _r36_g1200_first_layout.rst: r36_g1200_first_layout.rst
