@@ -36,6 +36,8 @@ plusargs=(
     +sync_setup_ps="$(figure sync_setup_ps)"
     +timer_arc_ps="$(figure arc_ps)"
     +timer_sync_arrival_ps="$(figure sync_arrival_ps)"
+    +period_ps="$(figure period_ps)"
+    +driver_ps="$(figure driver_ps)"
 )
 
 models=()
