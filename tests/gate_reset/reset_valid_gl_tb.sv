@@ -1,7 +1,7 @@
 `timescale 1ns/1fs
 module reset_valid_gl_tb;
 
-  localparam realtime PERIOD          = 1.0;     // clk at the pin
+  localparam realtime CLOCK_SETTLE    = 2.000;   // first rising edge of clk
   localparam realtime PACKER_REQUIRED = 0.480;   // output budget 450 ps and setup uncertainty 30 ps
   localparam realtime PACKER_OUTPUT   = 0.050;   // clock to output of the packer's rpt_tready register
   localparam realtime EDGE_GUARD      = 0.010;   // beyond setup and hold of the synchronizer
@@ -14,14 +14,21 @@ module reset_valid_gl_tb;
   localparam int      MAX_WORDS       = 4096;
 
   // SWEEPS
-  // Clocked: B as a fraction of the mean clock arrival. Asynchronous: the
-  // fall of rst_n before the synchronizer's own clock edge, in ps.
+  // Clocked: B as a fraction of the driving register's limit. Asynchronous:
+  // the fall of rst_n before the synchronizer's own clock edge, in ps.
   localparam int  CLOCKED_POINTS = 4;
   localparam real CLOCKED_SHARE [CLOCKED_POINTS] = '{0.1, 0.4, 0.7, 1.0};
   localparam int  LATE_POINTS = 9;
   localparam real LATE_BEFORE_PS [LATE_POINTS] = '{760.0, 700.0, 620.0, 520.0, 420.0, 320.0, 220.0, 120.0, 40.0};
 
   // SETTINGS
+  // A driving register's limit of 0 stands for the mean clock arrival, the
+  // condition at 1.0 GHz.
+  realtime period = 1.0;
+  realtime clock_start = CLOCK_SETTLE;
+  realtime driver_limit;
+  real     period_ps = 1000.0;
+  real     driver_ps = 0.0;
   string   sdf_file;
   string   corner = "?";
   string   case_root = "tests/cases";
@@ -42,7 +49,17 @@ module reset_valid_gl_tb;
   logic required_strobe = 1'b0;
   int   cycle = -1;
 
-  initial forever #(PERIOD / 2) clk = ~clk;
+  initial begin
+    if (!$value$plusargs("period_ps=%f", period_ps) || !$value$plusargs("driver_ps=%f", driver_ps)
+        || period_ps <= 0.0 || driver_ps < 0.0)
+      $fatal(1, "missing or wrong +period_ps or +driver_ps");
+    period = period_ps / 1000.0;
+    // The netlist settles from its start before the first rising edge. At
+    // 833 ps the clock gates' enables missed their setup at an edge 500 ps
+    // after the start.
+    #(clock_start - period / 2);
+    forever #(period / 2) clk = ~clk;
+  end
 
   always @(posedge clk)
     cycle++;
@@ -51,10 +68,10 @@ module reset_valid_gl_tb;
     packer_clk <= #(mean_arrival) clk;
 
   always @(clk)
-    required_strobe <= #(PERIOD + mean_arrival - PACKER_REQUIRED) clk;
+    required_strobe <= #(period + mean_arrival - PACKER_REQUIRED) clk;
 
   function automatic realtime edge_time(int index);
-    return (index + 0.5) * PERIOD;
+    return clock_start + index * period;
   endfunction
 
   function automatic realtime required_time(int index);
@@ -394,6 +411,7 @@ module reset_valid_gl_tb;
       $fatal(1, "missing +mean_arrival_ps, +sync_setup_ps, +timer_arc_ps or +timer_sync_arrival_ps");
     mean_arrival = mean_arrival_ps / 1000.0;
     sync_setup = sync_setup_ps / 1000.0;
+    driver_limit = driver_ps > 0.0 ? driver_ps / 1000.0 : mean_arrival;
     window_first = -1.0;
     window_last = -1.0;
     inside_points = "";
@@ -401,16 +419,18 @@ module reset_valid_gl_tb;
     load_case();
     $display("corner %s: mean clock arrival %.1f ps, case %s with %0d words", corner, mean_arrival_ps,
              case_name, word_count);
+    $display("corner %s: period %.1f ps, driving register within %.1f ps of its clock", corner, period_ps,
+             ps(driver_limit));
 
     // CLOCKED RESET
-    // rst_n from a register at the mean arrival, falling B after its clock:
-    // the synchronizer takes the next edge and rpt_tvalid is low at the
-    // packer's required time for it.
+    // rst_n from a register at the mean arrival, falling B after its clock,
+    // with B up to the driving register's limit: the synchronizer takes the
+    // next edge and rpt_tvalid is low at the packer's required time for it.
     clocked_errors = errors;
     for (int i = 0; i < CLOCKED_POINTS; i++) begin
       realtime launch;
       int      errors_before;
-      launch = mean_arrival * CLOCKED_SHARE[i];
+      launch = driver_limit * CLOCKED_SHARE[i];
       errors_before = errors;
       prepare_beat(ready);
       if (!ready)
@@ -458,6 +478,12 @@ module reset_valid_gl_tb;
       int      errors_before;
       before_edge = LATE_BEFORE_PS[i] / 1000.0;
       errors_before = errors;
+      if (sync_path_reference - before_edge > -sync_setup - EDGE_GUARD
+          && sync_path_reference - before_edge <= EDGE_GUARD) begin
+        $display("point late before=%.0fps skipped: the fall reaches the synchronizer within its setup and hold",
+                 LATE_BEFORE_PS[i]);
+        continue;
+      end
       prepare_beat(ready);
       if (!ready)
         break;
@@ -511,7 +537,8 @@ module reset_valid_gl_tb;
 
   // WATCHDOG
   initial begin
-    #(PERIOD * 200000);
+    @(posedge clk);
+    #(period * 200000);
     $display("GATE RESET FAIL corner=%s watchdog", corner);
     $fatal(1, "watchdog");
   end

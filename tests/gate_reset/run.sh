@@ -40,6 +40,20 @@ declare -A corner_libs=([ss]=WC_NLDM_LIB_FILES [ff]=BC_NLDM_LIB_FILES)
 grep -v '^set_driving_cell' "$sdc" > "$work/func_sharp_inputs.sdc"
 grep -q '^create_clock' "$work/func_sharp_inputs.sdc" || fail "no clock in $sdc"
 
+# PERIOD AND DRIVING REGISTER
+# Both come from the SDC. Where the latest rst_n is launched at the mean
+# clock arrival (releases 1.x and 2.0), the driving register's clock-to-output
+# and wire may take up to that arrival. Where its input delay is larger
+# (release 3.0), they may take that much.
+period_ps=$(sed -n 's/^create_clock .*-period \([0-9.]*\) .*/\1/p' "$sdc")
+[ "$(echo "$period_ps" | wc -w)" -eq 1 ] || fail "no single clock period in $sdc"
+driver_ps=$(grep '^set_input_delay .*\[get_ports rst_n\]$' "$sdc" | grep -v -- ' -min ' \
+    | sed -n 's/.* \([0-9.][0-9.]*\) \[get_ports rst_n\]$/\1/p')
+[ "$(echo "$driver_ps" | wc -w)" -eq 1 ] || fail "no single latest input delay of rst_n in $sdc"
+driver_text="the mean clock arrival"
+awk -v delay="$driver_ps" 'BEGIN { exit !(delay > 0) }' && driver_text="$driver_ps ps"
+echo "period $period_ps ps, driving register within $driver_text"
+
 # SDF OF EACH CORNER
 for corner in $corners; do
     libs="$(flow_value ${corner_libs[$corner]}) $memory_libs"
@@ -59,6 +73,12 @@ for corner in $corners; do
         || { grep -E '^(SDF FAIL|Error)' "$work/$corner/sdf.log"; fail "no SDF at $corner, see $work/$corner/sdf.log"; }
 done
 echo "SDF written at $corners ($(( $(date +%s) - start )) s)"
+
+# The simulation reads the period and the driving register's limit with the
+# timer's figures. A limit of 0 stands for the mean clock arrival.
+for corner in $corners; do
+    printf 'period_ps %s\ndriver_ps %s\n' "$period_ps" "$driver_ps" >> "$work/$corner/figures.txt"
+done
 
 # NETLIST WITHOUT THE GATE
 # The report valid gate becomes a buffer from the report unit's valid, in a
