@@ -137,7 +137,23 @@ def moved_outputs(path, items, variables, reference):
     return moved
 
 
-def path_bound(path, number, command, text, variables, moved, insertion):
+def fixed_inputs(path, items, variables, reference):
+    """{input port: {side: delay}} of the input delays that count from the clk
+    pin in the block too, which the hand-off leaves where they are."""
+    fixed = {}
+    for number, command, text in items:
+        if command[0] != "set_input_delay" or (reference and "{*}$" + reference[0] in command):
+            continue
+        sides = [word for word in command if word in ("-max", "-min")] or ["-max", "-min"]
+        values = [word for word in command[1:-1] if re.fullmatch(r"-?[0-9.]+", word)]
+        for port in port_names(path, number, command[-1], variables) or []:
+            for side in sides:
+                if values:
+                    fixed.setdefault(port, {})[side] = float(values[0])
+    return fixed
+
+
+def path_bound(path, number, command, text, variables, moved, insertion, fixed=None):
     """A set_max_delay or set_min_delay as the hand-off writes it, and the
     comment that goes with it."""
     name = command[0]
@@ -188,7 +204,18 @@ def path_bound(path, number, command, text, variables, moved, insertion):
     comment = [f"# The block's bound of {value:g} ps, less the {insertion:.1f} ps arrival. The bound ignores",
                "# clock latency and ends at an output whose delay above is moved, so only",
                "# then does a path from an input at its moved delay keep what the block"]
-    if len(budgets) == 1:
+    start = points.get("-from")
+    starts = port_names(path, number, start, variables) if start else None
+    delays = {(fixed or {}).get(port, {}).get(side) for port in starts or []}
+    if len(budgets) == 1 and starts and None not in delays and len(delays) == 1:
+        # An input that counts from the clk pin in the block as well keeps
+        # the block's own room.
+        budget, delay = budgets.pop(), delays.pop()
+        comment = [f"# The block's bound of {value:g} ps, less the {insertion:.1f} ps arrival. The bound ignores",
+                   "# clock latency and ends at an output whose delay above is moved, while the",
+                   f"# delay of {' '.join(starts)} counts from the clk pin in the block too, so a path",
+                   f"# from it keeps the block's {value:g} - {budget:g} - {delay:g} = {value - budget - delay:.1f} ps."]
+    elif len(budgets) == 1:
         budget = budgets.pop()
         comment.append(f"# leaves after the mean clock arrival: {value:g} - {budget:g} - {insertion:.1f} = "
                        f"{value - budget - insertion:.1f} ps.")
@@ -214,6 +241,7 @@ def write_handoff(path, mode, corner, insertion, output):
             if match:
                 counted = (command[1], match.group(1))
     moved = moved_outputs(path, items, variables, counted)
+    fixed = fixed_inputs(path, items, variables, counted)
 
     shifts = 0
     for number, command, text in items:
@@ -249,7 +277,7 @@ def write_handoff(path, mode, corner, insertion, output):
             body.extend(port_delay(path, number, command, reference, insertion))
             shifts += 1
         elif name in BOUNDS:
-            body.extend(path_bound(path, number, command, text, variables, moved, insertion))
+            body.extend(path_bound(path, number, command, text, variables, moved, insertion, fixed))
         elif name in CARRIED:
             check_port_objects(number, text)
             body.append(text)
