@@ -68,7 +68,7 @@ picture-test: $(ECO_LAYOUT)/eco.done
 # with their mutants, the release 1.1 bench on the patched copy, the
 # lane-count regression, the flow through placement with its checks, the
 # equivalence proof of the placed netlist, the sign-off constraints on the
-# placed DEF, and the same for release 2.0.
+# placed DEF, and the same for releases 2.0 and 3.0, side by side.
 ci: $(MACRO_VIEWS)
 	python3 -m pytest -q model
 	python3 tests/choice_bench/make_cases.py --check
@@ -80,24 +80,39 @@ ci: $(MACRO_VIEWS)
 	$(MAKE) check-place check-floorplan
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DEFS)/3_5_place_dp.def
-	$(MAKE) --no-print-directory lp-ci
+	$(MAKE) --no-print-directory lp-tree
+	$(MAKE) --no-print-directory -j 2 lp-ci g1200-ci THREADS=$(CI_THREADS)
+
+# The two releases' flows share the machine in CI.
+CI_THREADS ?= 6
 
 # SIGN-OFF
 # Rebuilds every stage of release 1.0 to its final layout, the release 1.1
-# ECO on that layout, release 2.0 in its copy and the hand-off views, then
-# runs the sign-off command on the three configurations and the project's
-# own checks. Every check runs, and the target fails at the end if any of
-# them failed.
+# ECO on that layout, releases 2.0 and 3.0 in their copies and the hand-off
+# views, then runs the sign-off command on the four configurations and the
+# project's own checks. Three lanes run side by side: 1.0 then 1.1, 3.0 then
+# 2.0, and the own checks; SIGNOFF_JOBS sets each sign-off's parallel checks.
+# Every check runs, and the target fails at the end if any of them failed.
 FINAL = $(FLOW_WORK)/eco/$(DESIGN)
+SIGNOFF_JOBS ?= 3
+SIGNOFF_LOGS  = build/signoff/logs
 
-signoff: $(MACRO_VIEWS) eco eco-synth eco-layout views lp-views
-	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 4 --out build/signoff/full || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j 4 --out build/signoff/eco || status=1; \
-	signoff run signoff/$(DESIGN)_lp.toml -j 4 --out build/signoff/lp || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) lp-checks || status=1; \
-	exit $$status
+signoff_run = signoff run signoff/$(DESIGN)$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(2) \
+	> $(SIGNOFF_LOGS)/$(2).log 2>&1 || echo $(2) >> $(SIGNOFF_LOGS)/failed
+
+signoff: $(MACRO_VIEWS) eco eco-synth eco-layout views lp-views g1200-views
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	{ $(call signoff_run,,full); $(call signoff_run,_eco,eco); } & \
+	{ $(call signoff_run,_1200,g1200); $(call signoff_run,_lp,lp); } & \
+	{ for target in own-checks lp-checks g1200-checks; do \
+		$(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 || echo $$target >> $(SIGNOFF_LOGS)/failed; \
+	  done; } & \
+	wait
+	for log in full eco g1200 lp; do grep -E '^(SIGNOFF|FAIL|figures)' $(SIGNOFF_LOGS)/$$log.log || echo "no verdict in $$log.log"; done
+	grep -hE '^(CHECK|PASS|FAIL|ok|wrong)' $(SIGNOFF_LOGS)/own-checks.log $(SIGNOFF_LOGS)/lp-checks.log \
+		$(SIGNOFF_LOGS)/g1200-checks.log | grep -v '^ok' || true
+	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "failed: $$(cat $(SIGNOFF_LOGS)/failed)"; exit 1; fi
 
 # RELEASE 2.0
 # The low-power revision is built by the same rules and flow scripts in a
