@@ -91,13 +91,15 @@ CI_THREADS ?= 6
 # ECO on that layout, releases 2.0 and 3.0 in their copies and the hand-off
 # views, then runs the sign-off command on the four configurations and the
 # project's own checks. Three lanes run side by side: 1.0 then 1.1, 3.0 then
-# 2.0, and the own checks; SIGNOFF_JOBS sets each sign-off's parallel checks.
-# Every check runs, and the target fails at the end if any of them failed.
+# 2.0, and the own checks; SIGNOFF_JOBS sets each sign-off's parallel checks,
+# and SIGNOFF_ARGS=--release applies the release bars. Every check runs, and
+# the target fails at the end if any of them failed.
 FINAL = $(FLOW_WORK)/eco/$(DESIGN)
 SIGNOFF_JOBS ?= 3
+SIGNOFF_ARGS ?=
 SIGNOFF_LOGS  = build/signoff/logs
 
-signoff_run = signoff run signoff/$(DESIGN)$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(2) \
+signoff_run = signoff run signoff/$(DESIGN)$(1).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(2) \
 	> $(SIGNOFF_LOGS)/$(2).log 2>&1 || echo $(2) >> $(SIGNOFF_LOGS)/failed
 
 signoff: $(MACRO_VIEWS) eco eco-synth eco-layout views lp-views g1200-views
