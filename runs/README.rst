@@ -348,6 +348,24 @@ report. A dash stands where a run measured nothing of that kind.
      - 0
      - 24,173
      - `r36_g1200_first_layout.rst`_
+   * - r37
+     - whole sign-off of release 3.0 with ``--record``; SIGNOFF PASS
+     - +18.8
+     - 0
+     - +16.7 (FF)
+     - -
+     - 0
+     - 24,157
+     - `r37_record_1200.rst`_
+   * - r38
+     - release 3.0 built with its reset constraints; views and own checks
+     - +11.8 (flow)
+     - 0
+     - +14.5 (FF, flow)
+     - 1
+     - 0
+     - 24,157
+     - `r38_g1200_checks.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -385,3 +403,5 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r34_clean_signoff.rst: r34_clean_signoff.rst
 .. _r35_speed_baseline.rst: r35_speed_baseline.rst
 .. _r36_g1200_first_layout.rst: r36_g1200_first_layout.rst
+.. _r37_record_1200.rst: r37_record_1200.rst
+.. _r38_g1200_checks.rst: r38_g1200_checks.rst

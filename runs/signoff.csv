@@ -15,6 +15,23 @@ kangaroo_csi,setup_slack_ns,0.023808
 kangaroo_csi,synth_cells,102733
 kangaroo_csi,timed_endpoints,100680
 kangaroo_csi,wire_length_um,654623
+kangaroo_csi-1200,bench_cycles,74685
+kangaroo_csi-1200,bench_latency_cycles,18340
+kangaroo_csi-1200,bench_report_cycles,18483
+kangaroo_csi-1200,cell_area_um2,17792.8
+kangaroo_csi-1200,core_area_um2,42447.6
+kangaroo_csi-1200,die_area_um2,43697.7
+kangaroo_csi-1200,excepted_endpoints,7
+kangaroo_csi-1200,exceptions,6
+kangaroo_csi-1200,hold_slack_ns,0.016687
+kangaroo_csi-1200,logic_power_mw,29.0633
+kangaroo_csi-1200,max_delays_ns,1.303
+kangaroo_csi-1200,period_ns,0.833
+kangaroo_csi-1200,power_mw,62.6961
+kangaroo_csi-1200,setup_slack_ns,0.018756
+kangaroo_csi-1200,synth_cells,104467
+kangaroo_csi-1200,timed_endpoints,100791
+kangaroo_csi-1200,wire_length_um,708827
 kangaroo_csi-eco,bench_cycles,74685
 kangaroo_csi-eco,bench_latency_cycles,18340
 kangaroo_csi-eco,bench_report_cycles,18483
