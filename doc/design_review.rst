@@ -15,7 +15,10 @@ port and was fixed by the release 1.1 ECO. Release 1.1 was read as a
 hand-off in the same way, which gave the cases H1 to H5 in the fourth
 table; release 1.2 fixes them without changing the layout. The plan of the
 low-power release 2.0 was read before its RTL, which gave the cases P1 to
-P5 in the fifth table. A test or run is named only if it
+P5 in the fifth table. Release 2.0 was read as a hand-off, which gave the
+cases K1 and K2, and the plan of the 1.2 GHz grade, release 3.0, was read
+before its first run, which gave S1 to S4; both are in the sixth table. A
+test or run is named only if it
 exists in this repository and passes; the others are listed as open.
 
 Model tests are in ``model/test_model.py`` and run with pytest. Bench runs
@@ -423,3 +426,63 @@ are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
        taps, and arrive within 10 ps of 1.1's.
      - ``make chain-clock`` (5.5 ps at SS, run r29; 11.3 ps before the fix,
        run r28), its test; ``make abutment-mixed`` in both orders (run r29)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - No record gives release 2.0's worst internal paths; the README's
+       setup figure is the ``rst_n`` wire, so the margin of a faster grade
+       can't be read.
+     - low
+     - A record of the worst paths by class on 2.0's routed layout, at
+       1,000 and 833 ps, with hold at FF and the starting utilization.
+     - run r35 (``scripts/speed_grade/path_classes.tcl``)
+   * - K2
+     - ``make signoff`` runs the sign-offs one after another, so a fourth
+       release takes it past four hours.
+     - low
+     - Two lanes of sign-off side by side (1.0 then 1.1, 3.0 then 2.0, three
+       checks each) beside a lane of own checks. Two sign-offs and the views
+       side by side peaked at 35 GB of 47 (run r37).
+     - the clean-checkout run of release 3.0 and its duration (run r40)
+   * - S1
+     - One more residual multiplier stage puts a word's write on the cycle
+       that reads a later word of the single-port banks.
+     - high
+     - No stage is added: the residual multipliers close within their two
+       stages by the flow's thresholds and sizing at 833 ps, and the loop
+       stays at 7 cycles.
+     - residual class before and after (runs r35 and r36); the locked bench
+       with its bank assertion on 3.0's RTL and netlists (sign-off
+       ``bench`` and ``gatesim``, run r37)
+   * - S2
+     - The reset arc's bound was miscounted, and at 833 ps the 1.0 GHz
+       condition leaves about 65 ps for an arc of 148 ps.
+     - medium
+     - At 1.2 GHz the promise holds for a driver within 200 ps and an arc
+       within 153 ps; the 1.0 GHz promise stays for a 3.0 in a 1.0 GHz
+       array.
+     - gate-level reset case at 833 ps at SS and FF, failing without the
+       gate, and ``make reset-arc`` on 3.0's models (run r38)
+   * - S3
+     - The fixed outline has no room for a netlist synthesized faster.
+     - medium
+     - No new synthesis target: 2.0's RTL and target, with thresholds, sizing
+       and repair after the floorplan.
+     - the floorplan check on 3.0 (53.11%, run r38) and the area table of
+       run r36
+   * - S4
+     - The flow times ``scan_en`` at the functional period, so it repairs
+       paths that no signed-off mode has.
+     - low
+     - Release 3.0's flow times ``scan_en`` and ``test_mode`` to the shift
+       budget; the sign-off modes are unchanged.
+     - no ``scan_en`` class in the flow's timing of 3.0 (run r36); shift
+       mode at 10 ns in sign-off (run r37)

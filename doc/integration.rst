@@ -336,3 +336,56 @@ Release 2.0's views have the same file names as release 1.2's and are
 written by ``make lp-views`` into ``build/lp/tree/build/views/handoff/``.
 Everything else on this page holds for both releases, with the figures of
 the release in hand.
+
+Release 3.0, the 1.2 GHz grade
+==============================
+
+Release 3.0 is release 2.0 at a functional period of 833 ps (1.2 GHz at SS).
+An array runs all its instances on one clock, so at 1.2 GHz every instance
+must be a 3.0; at 1.0 GHz a 3.0 may stand anywhere a 2.0 or 1.x instance
+does. Its abstract equals release 2.0's (size, 199 pins, their layers and
+places), its straps and memories are at the same places, its RTL is 2.0's,
+and its chain banks arrive within 1.9, 1.1 and 0.9 ps of 2.0's at SS, TT
+and FF, so the modem's tree needs no change between the releases (run
+r38).
+
+``make g1200-views`` writes two sets of views into
+``build/g1200/tree/build/views/``, with the file names of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Use
+   * - ``handoff/``
+     - an array at 1.2 GHz: models and SDCs at 833 ps
+   * - ``handoff_1000/``
+     - a 3.0 in an array at 1.0 GHz: the same layout, netlist, models and
+       parasitics, with SDCs written from release 2.0's constraints
+
+At 1.2 GHz the port budgets in ps are those of 1.0 GHz (350 ps at the chain
+ports, 450 ps at the report port, 500 ps at the straps and test inputs), so
+a top path through a port keeps 167 ps less. The mean register arrival is
+262.4, 198.1 and 162.9 ps at SS, TT and FF, the clock reaches every sink
+within 318.9, 240.9 and 198.3 ps with a skew of 43.5, 35.1 and 30.2 ps, and
+the chain port registers lie within 12.2, 10.3 and 8.6 ps of the mean. The
+abutment check passes for 3.0 beside 3.0 at 833 ps and for 3.0 west and
+east of 2.0 at 1,000 ps, at every corner, and context costs no hold in
+either mode (run r38).
+
+Reset at each clock. At 1.2 GHz the register that drives ``rst_n`` must
+have its clock-to-output and wire to the pin within 200 ps at every corner,
+and the 3.0 models bound the arc from ``rst_n`` to ``rpt_tvalid`` to
+153 ps. The 1.2 GHz hand-off SDCs give ``rst_n`` an input delay of 200 ps
+(latest) and 0 ps (earliest) from the ``clk`` pin, as the block's SDC does,
+and write the bound to ``rpt_tvalid`` as 803 ps less that corner's
+arrival, so the arc keeps exactly 153 ps after the packer's 450 ps and the
+setup uncertainty. At 1.0 GHz a 3.0 takes the condition of section "Reset"
+(a driver within the macro's mean register arrival), so one driver serves a
+mixed array, and ``handoff_1000/`` carries the 970 ps bound. In both cases a
+packer whose ``rst_n`` comes from anywhere else must take ARESETn low
+asynchronously.
+
+Power rises with the clock: the memories are assumed at 3.6 and 2.4 mW per
+instance at 1.2 GHz (estimates), and release 3.0's logic power at the
+workload is given in the release notes.

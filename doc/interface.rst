@@ -526,3 +526,11 @@ before:
   the packer still captures ``rpt_tvalid`` at 1. The packer must then take
   ARESETn low asynchronously, as AXI4-Stream allows, and take no beat at an
   edge at which ``rst_n`` is already low.
+
+Release 3.0 makes the same promise at 1.2 GHz with a tighter condition on
+the register that drives ``rst_n``: its clock-to-output and wire to the pin
+must take at most 200 ps at every corner, and the arc from ``rst_n`` to
+``rpt_tvalid`` is at most 153 ps. A 3.0 in an array clocked at 1.0 GHz
+keeps the 1.0 GHz condition above, like the instances beside it. The
+specification derives the condition in its section "Reset promise at
+1.2 GHz".
