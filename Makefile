@@ -80,10 +80,16 @@ ci: $(MACRO_VIEWS)
 	$(MAKE) check-place check-floorplan
 	$(MAKE) equivalence
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DEFS)/3_5_place_dp.def
-	$(MAKE) --no-print-directory lp-tree
-	$(MAKE) --no-print-directory -j 2 lp-ci g1200-ci THREADS=$(CI_THREADS)
+	status=0; \
+	$(MAKE) --no-print-directory lp-ci THREADS=$(CI_THREADS) > build/ci_lp.log 2>&1 & lp=$$!; \
+	$(MAKE) --no-print-directory g1200-ci THREADS=$(CI_THREADS) > build/ci_g1200.log 2>&1 & g1200=$$!; \
+	wait $$lp || status=1; wait $$g1200 || status=1; \
+	cat build/ci_lp.log build/ci_g1200.log; \
+	exit $$status
 
-# The two releases' flows share the machine in CI.
+# The two releases' flows share the machine in CI. They run as two makes
+# side by side, not under make -j, since the flow's own makefile runs its
+# stages one at a time.
 CI_THREADS ?= 6
 
 # SIGN-OFF
@@ -206,10 +212,12 @@ g1200-views: g1200-layout lp-tree
 # Release 3.0 in CI: its limits against the release limits, its RTL against
 # 2.0's (so 2.0's gate proofs cover it), both benches, the flow through
 # placement with its checks, the proof of the placed netlist and the early
-# sign-off checks.
-g1200-ci: $(MACRO_VIEWS) g1200-tree lp-tree
+# sign-off checks. The 2.0 RTL comes from a copy of its own, so that this
+# target can run beside lp-ci.
+g1200-ci: $(MACRO_VIEWS) g1200-tree
 	tests/limits_1200/run.sh
-	diff -r $(LP_TREE)/rtl $(G3_TREE)/rtl
+	scripts/lp_source.sh build/g1200/rtl_2v0
+	diff -r build/g1200/rtl_2v0/rtl $(G3_TREE)/rtl
 	signoff run signoff/$(DESIGN)_1200.toml $(G3_SIGNOFF_VARS) --only lock,design,bench,coverage --out build/signoff/ci_g1200_function
 	$(MAKE) -C $(G3_TREE) --no-print-directory check-place check-floorplan equivalence THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN)_1200.toml $(G3_SIGNOFF_VARS) --early $(G3_TREE)/build/flow/def/3_5_place_dp.def \
