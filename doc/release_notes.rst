@@ -2,10 +2,108 @@
 Release notes
 =============
 
+Release 3.0
+===========
+
+Release 3.0 is the 1.2 GHz speed grade of release 2.0: the same RTL,
+function, outline, pins, pin layers, straps, memories and memory places,
+clock gates and clock structure, signed off at a functional period of
+833 ps. Release 2.0 stays the 1.0 GHz hand-off, and a 3.0 may stand in a
+1.0 GHz array beside 2.0 and 1.x instances.
+
+* Release 2.0's routed layout missed 833 ps by 140 to 147 ps in every
+  arithmetic class (run r35). The flow's placement, thresholds and repair
+  at 833 ps closed every class on 2.0's RTL and synthesis target, so no
+  stage was added and the residual loop keeps its 7 cycles (runs r36 and
+  r38).
+* The limits are the release limits with the functional period alone at
+  0.833 ns (``signoff/kangaroo_csi_1200.limits.toml``, checked by
+  ``tests/limits_1200``). ``kangaroo_csi-1200`` signed off whole with
+  ``--record`` (run r37).
+* The reset promise at the report port holds at 1.2 GHz for a driving
+  register within 200 ps of its clock, with the arc bounded to 153 ps; at
+  1.0 GHz a 3.0 keeps the 1.0 GHz promise (specification, section "Reset
+  promise at 1.2 GHz").
+* The LEF equals release 2.0's, the chain banks arrive within 1.9 ps of
+  2.0's, and the abutment check passes for 3.0 beside 3.0 at 833 ps and for
+  3.0 west and east of 2.0 at 1,000 ps, at SS, TT and FF (run r38).
+* The flow times ``scan_en`` and ``test_mode`` to the shift budget, since
+  no signed-off mode times them at the functional period.
+
+Views of release 3.0
+--------------------
+
+``make g1200-views`` writes them into ``build/g1200/tree/build/views/``:
+``handoff/`` for an array at 1.2 GHz and ``handoff_1000/`` for a 3.0 in a
+1.0 GHz array, with the file names of release 1.2's views. The hand-off
+SDCs at 833 ps move the port budgets by 3.0's mean register arrival (262.4,
+198.1 and 162.9 ps at SS, TT and FF) and write the bound to ``rpt_tvalid``
+as 540.5, 604.9 and 640.1 ps.
+
+Figures of release 3.0
+----------------------
+
+.. list-table:: Release 2.0 at 1.0 GHz (run r30) against release 3.0 at 1.2 GHz (runs r37 and r38)
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 3.0
+   * - setup, worst of both modes and three corners
+     - +16.9 ps
+     - +18.8 ps
+   * - hold, worst
+     - +16.8 ps (FF)
+     - +16.7 ps (FF)
+   * - starting utilization
+     - 53.15%
+     - 53.11%
+   * - cells after synthesis / placed
+     - 104,686 / 118,373
+     - 104,467 / 121,033
+   * - SLVT share of cells
+     - 6.4%
+     - 17.6%
+   * - clock insertion / skew at SS
+     - 311.5 / 42.0 ps
+     - 318.9 / 43.5 ps
+   * - logic power at the workload, TT
+     - 23.45 mW
+     - 29.06 mW
+   * - power with the memories' assumed figures (estimate)
+     - 51.48 mW
+     - 62.70 mW
+   * - static IR drop, VDD and VSS (estimate)
+     - 0.98% and 0.89%
+     - 1.23% and 1.28%
+   * - ``rtl`` compare points on random cycles
+     - 2,311 of 60,201
+     - 2,312 of 60,201
+   * - sign-off verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+
+Known limitations of release 3.0
+--------------------------------
+
+Those of release 2.0 hold, with these changes and additions.
+
+* The mutation survivors are release 2.0's (9, 20, 29, 30, 91, 109), since
+  the RTL is the same.
+* Setup has 18.8 ps of margin at 833 ps. The worst paths of the lanes'
+  multiply-accumulate, the MGS and residual multipliers and the report's
+  power stage all have 11.8 to 14.4 ps in the flow's own timing of the
+  final layout (run r38), so a faster grade would need stages or faster
+  multipliers in each.
+* Logic power at the workload is 24% above release 2.0's, for 20% more
+  clock.
+* The 3.0 layout places 121,033 cells against the estimate of about 50,000
+  (``signoff/pending``, row ``placed_cells``).
+
 Release 2.0
 ===========
 
-Release 2.0 is the hand-off. It is a clock-gated drop-in replacement for
+Release 2.0 is the 1.0 GHz hand-off. It is a clock-gated drop-in replacement for
 release 1.2, with the same function, outline, pins, straps and memories. It
 signed off whole with ``--record`` and passed the release bars in the
 project's build (runs r30 and r31), and ``make signoff`` from a clean
