@@ -13,8 +13,9 @@ Hand-off views
 
 ``make views`` writes the views of release 1.1 and 1.2, from the ECO's
 final layout and constraints, into ``build/views/handoff/``. Release 2.0,
-the current hand-off, has the same files (section "Release 2.0 beside
-release 1.x"):
+the 1.0 GHz hand-off, and release 3.0, the 1.2 GHz grade, have the same
+files (sections "Release 2.0 beside release 1.x" and "Release 3.0, the
+1.2 GHz grade"):
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +307,7 @@ Configuration rules
 Release 2.0 beside release 1.x
 ==============================
 
-Release 2.0 is the current hand-off, a clock-gated drop-in replacement for
+Release 2.0 is the 1.0 GHz hand-off, a clock-gated drop-in replacement for
 release 1.2 (runs r30, r31 and r34). Its abstract equals release 1.1's (size, 199
 pins and their layers and places, ``make lef-compare``), its straps and
 memories are at the same places, and its function is proved equal to
