@@ -52,13 +52,14 @@ build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $(call stamp,macr
 
 macro-views: $(MACRO_VIEWS)
 
-# LAYOUT PICTURE
-# The README's picture of the hand-off layout: memories, cell density, pins,
-# the clock trunk and the M8 and M9 straps.
+# LAYOUT PICTURES
+# The README's picture of the 1.0 GHz hand-off layout, and one of release
+# 3.0: memories, cell density, pins, the clock trunk and the M8 and M9 straps.
 .PHONY: picture-layout picture-test
 
-picture-layout: lp-layout scripts/picture_layout.py
+picture-layout: lp-layout g1200-layout scripts/picture_layout.py
 	python3 scripts/picture_layout.py --def $(LP_LAYOUT).def --output doc/images/layout.png --lef $(views_lefs)
+	python3 scripts/picture_layout.py --def $(G3_LAYOUT).def --output doc/images/layout_1200.png --lef $(views_lefs)
 
 picture-test: $(ECO_LAYOUT)/eco.done
 	tests/picture/run.sh $(ECO_LAYOUT)/$(DESIGN).def $(views_lefs)

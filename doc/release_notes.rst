@@ -30,6 +30,12 @@ clock gates and clock structure, signed off at a functional period of
 * The flow times ``scan_en`` and ``test_mode`` to the shift budget, since
   no signed-off mode times them at the functional period.
 
+.. image:: images/layout_1200.png
+   :width: 100%
+
+The picture of the 3.0 layout is drawn by ``make picture-layout`` as the
+README's picture of 2.0 is. The memories, straps, pins and trunk are 2.0's.
+
 Views of release 3.0
 --------------------
 
