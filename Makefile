@@ -6,7 +6,8 @@ RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print
 # CONTENT STAMPS
 # A stage depends on the checksums of its committed inputs. The stamp file is
 # rewritten only when one of them changes, so a fresh checkout or a touched
-# file redoes nothing whose content is the same.
+# file redoes nothing whose content is the same. Each make writes its own
+# temporary file, so that two makes side by side can check the same stamp.
 STAMPS = build/stamps
 stamp  = $(STAMPS)/$(1).sha
 
@@ -15,8 +16,8 @@ FORCE:
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(STAMP_INPUTS_$*)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(sort $(STAMP_INPUTS_$*)) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 include tools/tools.mk
 include tools/eco.mk
