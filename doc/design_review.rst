@@ -451,7 +451,9 @@ are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
      - Two lanes of sign-off side by side (1.0 then 1.1, 3.0 then 2.0, three
        checks each) beside a lane of own checks. Two sign-offs and the views
        side by side peaked at 35 GB of 47 (run r37).
-     - the clean-checkout run of release 3.0 and its duration (run r39)
+     - the clean-checkout run of release 3.0: four sign-offs and every own
+       check in 138 minutes, against 183 for three in run r34; at most
+       37.0 GB in use (run r39)
    * - S1
      - One more residual multiplier stage puts a word's write on the cycle
        that reads a later word of the single-port banks.

@@ -19,7 +19,9 @@ clock gates and clock structure, signed off at a functional period of
 * The limits are the release limits with the functional period alone at
   0.833 ns (``signoff/kangaroo_csi_1200.limits.toml``, checked by
   ``tests/limits_1200``). ``kangaroo_csi-1200`` signed off whole with
-  ``--record`` (run r37).
+  ``--record`` (run r37), and ``make signoff`` from a clean checkout signed
+  off releases 1.0, 1.1, 2.0 and 3.0 with the release bars and every own
+  check, each final DEF byte-equal to its record (run r39).
 * The reset promise at the report port holds at 1.2 GHz for a driving
   register within 200 ps of its clock, with the arc bounded to 153 ps; at
   1.0 GHz a 3.0 keeps the 1.0 GHz promise (specification, section "Reset

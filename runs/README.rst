@@ -366,6 +366,16 @@ report. A dash stands where a run measured nothing of that kind.
      - 0
      - 24,157
      - `r38_g1200_checks.rst`_
+   * - r39
+     - ``make signoff`` of 1.0, 1.1, 2.0 and 3.0 with the release bars from a
+       clean checkout, two lanes side by side; four SIGNOFF PASS
+     - +18.8 (3.0)
+     - 0
+     - +16.7 (3.0, FF)
+     - -
+     - 0
+     - 24,157 (3.0)
+     - `r39_clean_signoff.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -405,3 +415,4 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r36_g1200_first_layout.rst: r36_g1200_first_layout.rst
 .. _r37_record_1200.rst: r37_record_1200.rst
 .. _r38_g1200_checks.rst: r38_g1200_checks.rst
+.. _r39_clean_signoff.rst: r39_clean_signoff.rst
