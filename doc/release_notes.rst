@@ -2,14 +2,22 @@
 Release notes
 =============
 
+Every release below is the same CSI engine at N = 4 on a 418.08 x 104.52 um
+outline. Release 2.0 is the 1.0 GHz hand-off and release 3.0 its 1.2 GHz
+speed grade. The README gives their targets and results (section
+"Status"), and each section here gives what changed, the views, the further
+checks and the known limitations. The build notes say how each release is
+built and signed off.
+
 Release 3.0
 ===========
 
 Release 3.0 is the 1.2 GHz speed grade of release 2.0: the same RTL,
 function, outline, pins, pin layers, straps, memories and memory places,
 clock gates and clock structure, signed off at a functional period of
-833 ps. Release 2.0 stays the 1.0 GHz hand-off, and a 3.0 may stand in a
-1.0 GHz array beside 2.0 and 1.x instances.
+833 ps. Its patches are in ``g1200/``. Release 2.0 stays the 1.0 GHz
+hand-off, and a 3.0 may stand in a 1.0 GHz array beside 2.0 and 1.x
+instances.
 
 * Release 2.0's routed layout missed 833 ps by 140 to 147 ps in every
   arithmetic class (run r35). The flow's placement, thresholds and repair
@@ -19,16 +27,22 @@ clock gates and clock structure, signed off at a functional period of
 * The limits are the release limits with the functional period alone at
   0.833 ns (``signoff/kangaroo_csi_1200.limits.toml``, checked by
   ``tests/limits_1200``). ``kangaroo_csi-1200`` signed off whole with
-  ``--record`` (run r37), and ``make signoff`` from a clean checkout signed
-  off releases 1.0, 1.1, 2.0 and 3.0 with the release bars and every own
-  check, each final DEF byte-equal to its record (run r39).
+  ``--record`` (SIGNOFF PASS, 28 checks, run r37), and every own check of
+  2.0 passes on it, with the drop-in checks against 2.0 (run r38).
+* ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+  c835a12 built releases 1.0, 1.1, 2.0 and 3.0, each final DEF byte-equal
+  to its record, and signed all four off with the release bars and every
+  own check (SIGNOFF PASS four times, run r39). This is also release 3.0's
+  run with the release bars. Later commits change CI, the stamps' temporary
+  files, the pictures and the documents, and leave every flow input as it
+  was.
 * The reset promise at the report port holds at 1.2 GHz for a driving
   register within 200 ps of its clock, with the arc bounded to 153 ps; at
   1.0 GHz a 3.0 keeps the 1.0 GHz promise (specification, section "Reset
   promise at 1.2 GHz").
-* The LEF equals release 2.0's, the chain banks arrive within 1.9 ps of
-  2.0's, and the abutment check passes for 3.0 beside 3.0 at 833 ps and for
-  3.0 west and east of 2.0 at 1,000 ps, at SS, TT and FF (run r38).
+* The LEF equals release 2.0's, the chain banks keep 2.0's clock arrival,
+  and the abutment check passes for 3.0 beside 3.0 at 833 ps and for 3.0
+  west and east of 2.0 at 1,000 ps, at SS, TT and FF (run r38).
 * The flow times ``scan_en`` and ``test_mode`` to the shift budget, since
   no signed-off mode times them at the functional period.
 
@@ -47,6 +61,65 @@ Views of release 3.0
 SDCs at 833 ps move the port budgets by 3.0's mean register arrival (262.4,
 198.1 and 162.9 ps at SS, TT and FF) and write the bound to ``rpt_tvalid``
 as 540.5, 604.9 and 640.1 ps.
+
+Checks of release 3.0
+---------------------
+
+These checks come beside the targets in the README. Each figure names the
+run that printed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Result
+     - Source
+   * - Limits against the release limits
+     - equal but the functional period (0.833 ns)
+     - equal; seven altered copies fail
+     - ``tests/limits_1200`` in CI
+   * - RTL against release 2.0
+     - changes only for named classes
+     - none: equal file for file
+     - ``make g1200-ci``; runs r35 and r36
+   * - Residual read-to-write distance; running maximum
+     - 7 cycles; one cycle
+     - 7 cycles; one cycle (+44.1 ps in run r36)
+     - the RTL of 2.0; sign-off ``bench`` with its bank assertion (run r37)
+   * - Clock gates between ``clk`` and any sink
+     - 1
+     - 1 at SS, TT and FF
+     - ``scripts/check_clock.sh`` (run r38)
+   * - Chain-bank clock arrival against release 2.0
+     - 10 ps
+     - 1.9, 1.1, 0.9 ps at SS, TT, FF
+     - ``make chain-clock`` (run r38)
+   * - LEF against release 2.0: size, pins, pin layers
+     - equal
+     - equal: 418.08 x 104.52 um, 199 pins, 332 shapes
+     - ``make lef-compare`` (run r38)
+   * - Hold lost in context, two abutted instances, both modes
+     - none
+     - 0.06 ps at most
+     - ``make context-hold`` in the 3.0 copy (run r38)
+   * - ``rpt_tvalid`` at the edge of cycle 0, ``rst_n`` from a ``clk``
+       register within 200 ps of its clock
+     - low at the packer's required time
+     - low at every point, 78.9 ps to spare at SS; fails without the gate
+     - ``make g1200-gate-reset`` (run r38)
+   * - Arc from ``rst_n`` to ``rpt_tvalid`` after the 200 ps input delay
+     - 153 ps at SS, TT, FF
+     - 88.2, 65.1, 52.2 ps; sign-off slack +64.4 ps at SS
+     - sign-off ``slack`` (run r37); ``make reset-arc`` (run r38)
+   * - Slack at memory pins, setup at SS and hold at FF (estimate)
+     - >= 0 ps
+     - setup +332.6 ps, hold +22.7 ps at the inputs
+     - ``scripts/memory_slack.sh`` (run r38)
+   * - Bench, coverage, mutants
+     - sign-off bars
+     - 14 of 14 items; mutants 26 of 30 and 18 of 20
+     - sign-off ``bench``, ``coverage``, ``mutants`` (run r37)
 
 Figures of release 3.0
 ----------------------
@@ -112,27 +185,32 @@ Release 2.0
 ===========
 
 Release 2.0 is the 1.0 GHz hand-off. It is a clock-gated drop-in replacement for
-release 1.2, with the same function, outline, pins, straps and memories. It
-signed off whole with ``--record`` and passed the release bars in the
-project's build (runs r30 and r31), and ``make signoff`` from a clean
-checkout built and signed off releases 1.0, 1.1 and 2.0 with every own
-check (run r34).
+release 1.2, with the same function, outline, pins, pin layers, straps,
+memories and memory places, and the same reset promise at the report port.
+``kangaroo_csi-lp`` signed off whole with ``--record`` (SIGNOFF PASS, 28
+checks, run r30) and passed the release bars in the project's build (run
+r31). ``make signoff`` from a clean checkout of commit 4c946a7 built
+releases 1.0, 1.1 and 2.0, each final DEF byte-equal to its record, and
+signed all three off with every own check (run r34).
 
 * 22 clock gates stop the clock of ten register groups that are idle most
   of the workload (specification, section "Release 2.0"): the entries,
   choices, running maximum and best candidate of ``csi_select``, the bank
   pairs' address, write data and read hold, two field groups of
   ``csi_control``, and the lanes' sample and Doppler registers on gates split
-  from the lane gate. Every group had a load enable already, so no enable
-  was added, and each patched module is proved equal to release 1.1 from
-  reset (run r27).
+  from the lane gate. They are made by ``lp/rtl.patch`` on the release 1.1
+  RTL. Every group had a load enable already, so no enable was added. Each
+  gate's test enable is ``scan_en``, and no sink has more than one gate
+  between it and ``clk``. Each patched module and the top are proved equal
+  to release 1.1 from reset (run r27).
 * Logic power at the workload is 23.45 mW against 29.51 mW, below the goal
   of 25.0 mW; the gated groups' registers fell from 4.43 to 0.19 mW and the
   clock buffers by 2.2 mW (run r30).
-* The outline, pins, pin layers, straps, memories and their places are
-  release 1.1's, and the LEF compares equal. The chain banks keep release
-  1.1's flops, leaf buffers and trunk taps, and arrive within 5.5 ps of
-  release 1.1's at every corner (run r29).
+* The layout is rebuilt by the same flow scripts. The outline, pins, pin
+  layers, straps, memories and their places are release 1.1's, and the LEF
+  compares equal. The chain banks keep release 1.1's flops, leaf buffers
+  and trunk taps, and arrive within 10 ps of release 1.1's at every corner
+  (run r29).
 * The abutment check passes for 2.0 beside 2.0 and for 2.0 west and east of
   1.1 at SS, TT and FF, and every own check of release 1.1 passes on 2.0
   (run r29). The gate-level reset case passes on the 2.0 netlist at SS and
@@ -147,6 +225,81 @@ Views of release 2.0
 with the same file names as release 1.2's views below. The hand-off SDCs
 move the port budgets by 2.0's own mean register arrival (259.8, 196.4 and
 161.7 ps at SS, TT and FF).
+
+Checks of release 2.0
+---------------------
+
+These checks come beside the targets in the README. Each figure names the
+run that printed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Result
+     - Source
+   * - Function against release 1.1, every patched module and the top
+     - equal from reset
+     - proved; a wrong enable is refuted
+     - ``tests/lp_formal`` (run r27)
+   * - Clock gates between ``clk`` and any sink
+     - 1
+     - 1 at SS, TT and FF
+     - ``scripts/check_clock.sh`` (run r29)
+   * - Chain-bank clock arrival against release 1.1
+     - 10 ps
+     - 5.5, 4.8, 4.4 ps at SS, TT, FF
+     - ``make chain-clock`` (run r29)
+   * - LEF against release 1.1: size, pins, pin layers
+     - equal
+     - equal: 418.08 x 104.52 um, 199 pins, 332 shapes
+     - ``make lef-compare`` (run r29)
+   * - ``rpt_tvalid`` while ``rst_n`` is low
+     - 0 in every cycle
+     - 0
+     - sign-off ``bench`` (run r30)
+   * - ``rpt_tvalid`` at the edge of cycle 0, ``rst_n`` from a ``clk``
+       register
+     - low at the packer's required time
+     - low at every point, 118.7 ps to spare at SS with the register's delay
+       at the mean arrival; fails without the gate
+     - ``make lp-gate-reset`` (run r32)
+   * - Arc from ``rst_n`` to ``rpt_tvalid``
+     - ``520 - A``: 260.3, 323.6, 358.3 ps at SS, TT, FF
+     - 148.2, 104.0, 78.9 ps in the models, within 0.1 ps of flat timing
+     - ``make reset-arc`` in the 2.0 copy (run r29)
+   * - Slack at memory pins, setup at SS and hold at FF (estimate)
+     - >= 0 ps
+     - setup +454.6 ps, hold +23.3 ps at the inputs
+     - ``scripts/memory_slack.sh`` (run r29)
+   * - Hand-off SDC against the budgets, every port and bound, each corner
+       and mode
+     - 0.5 ps
+     - 0.01 to 0.05 ps
+     - ``make abutment`` in the 2.0 copy (run r29)
+   * - Hold lost in context, two abutted instances, every endpoint, both
+       modes
+     - none
+     - 0.01 ps at most
+     - ``make context-hold`` in the 2.0 copy (run r29)
+   * - Bench, coverage, mutants
+     - sign-off bars
+     - 14 of 14 items; lines 99.0%, branches 97.7%; mutants 26 of 30 and
+       17 of 20, 18 of 20 with the choice bench
+     - sign-off ``bench``, ``coverage``, ``mutants`` (runs r30, r33)
+   * - Scan shift through every chain
+     - 8 chains
+     - 8 chains of 2,468 flops shift
+     - ``tools/scan_shift.sh`` (run r29)
+   * - No unknown control output after reset (RTL, netlist)
+     - none
+     - none
+     - ``tools/reset_xprop.sh`` (run r29)
+   * - Equivalence of the final netlist with the synthesized 2.0 RTL
+     - proved
+     - proved
+     - sign-off ``equiv`` (run r30)
 
 Before and after
 ----------------
@@ -224,10 +377,10 @@ Those of release 1.2 still hold, with these changes and additions.
 * Mutants 9 (a bit of ``u_select.iteration`` inverted) and 91 (the Doppler
   registers of lane 2 loading outside ``return_valid``) survive both
   benches, with 20, 29, 30 and 109 as on release 1.x. No input in
-  functional mode shows them; ``tests/choice_bench/README.rst`` gives each
-  reason, which is read against the RTL and not proved. 9 and 91 show with
-  ``scan_en`` at 1 outside reset. At a release only the locked bench counts,
-  and 2.0 holds 26 of 30 and 17 of 20.
+  functional mode shows them. The choice testbench's notes give each reason
+  (section "Survivors"), read against the RTL and not proved. 9 and 91 show
+  with ``scan_en`` at 1 outside reset. At a release only the locked bench
+  counts, and 2.0 holds 26 of 30 and 17 of 20.
 * From an all-ones start with assertions compiled in, the assertion
   ``one_lane_a_slot`` of ``csi_inter`` fires before the first internal
   reset, in both benches and on every release (run r33).
@@ -249,7 +402,10 @@ Those of release 1.2 still hold, with these changes and additions.
 Release 1.2
 ===========
 
-Release 1.2 was the hand-off before release 2.0, and it stays available.
+Release 1.2 was the hand-off before release 2.0, and it stays available. A
+1.0 GHz array may mix it with 2.0 and 3.0 instances (integration notes,
+sections "Release 2.0 beside release 1.x" and "Release 3.0, the 1.2 GHz
+grade").
 Its layout, netlist and timing models are those of release 1.1, and the
 final DEF is byte-equal to release 1.1's (MD5 940cca49…). It corrects
 what release 1.1 handed over, after a reading of release 1.1 as a hand-off
