@@ -53,7 +53,10 @@ $(NETLIST): $(call stamp,synth)
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|OUT-01|ERROR" $(SYNTH_DIR)/synth.log || true
 
-SYNTH_EFFORT ?= medium
+# gatesyn's effort comes from the flow settings where they name one (release
+# 4.0 builds at high, which gave a smaller and faster netlist at the same
+# target), else medium. flow/config.mk is a stamp input of synthesis.
+SYNTH_EFFORT ?= $(or $(shell sed -n 's/^export SYNTH_EFFORT *= *//p' flow/config.mk),medium)
 SYNTH_PERIOD ?= 780
 
 STAMP_INPUTS_floorplan = constraints/kangaroo_csi_flow.sdc constraints/kangaroo_csi_func.sdc \
