@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 out=${1:?usage: scripts/lp_tree.sh OUT_DIR [PATCH_DIR...]}
 shift
 # The folders whose patches apply, in order: release 2.0 by default, release
-# 3.0 with g1200 after them.
+# 3.0 with g1200 after them, release 4.0 with area.
 patch_dirs=${*:-eco lp}
 
 # COPY
@@ -16,7 +16,7 @@ patch_dirs=${*:-eco lp}
 next="$out.next"
 rm -rf "$next"
 mkdir -p "$next"
-cp -r Makefile design.json flow tools scripts constraints rtl tb tests signoff eco lp g1200 "$next/"
+cp -r Makefile design.json flow tools scripts constraints rtl tb tests signoff eco lp g1200 area "$next/"
 for patch in $(for dir in $patch_dirs; do ls "$dir"/*.patch; done); do
     patch -p1 --no-backup-if-mismatch --batch -d "$next" < "$patch" > /dev/null \
         || { echo "lp_tree: $patch does not apply" >&2; exit 1; }
