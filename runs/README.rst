@@ -376,6 +376,26 @@ report. A dash stands where a run measured nothing of that kind.
      - 0
      - 24,157 (3.0)
      - `r39_clean_signoff.rst`_
+   * - r40
+     - release 2.0 synthesized with every module kept: area by unit and
+       the 4.0 levers (measurement only)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20,880 (synthesis)
+     - `r40_area_baseline.rst`_
+   * - r41
+     - release 4.0 pipeline stages from 2.0's routed timing; bench and
+       regressions on the RTL (no layout)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20,447 (synthesis)
+     - `r41_area_pipes.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -416,3 +436,5 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r37_record_1200.rst: r37_record_1200.rst
 .. _r38_g1200_checks.rst: r38_g1200_checks.rst
 .. _r39_clean_signoff.rst: r39_clean_signoff.rst
+.. _r40_area_baseline.rst: r40_area_baseline.rst
+.. _r41_area_pipes.rst: r41_area_pipes.rst

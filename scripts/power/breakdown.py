@@ -26,7 +26,15 @@ class InputError(Exception):
 # high time, is summed to estimate the enable's duty. The sum is exact where
 # the strobes never overlap and an upper bound where they do. {index} in a
 # strobe takes the index that the register pattern captured.
-Group = collections.namedtuple("Group", "name pool module registers enable strobes note")
+#
+# A csi_pipe register is bit STAGE * WIDTH + BIT of the pipe's flat vector,
+# and releases differ in stage count (two in 1.x and 2.0, one or none in 4.0).
+# A pipe group therefore names its pipe, its register pattern captures the
+# bit, and bits gives the range of BIT that the group takes. {last:KIND} in a
+# strobe takes the top bit of the pipe's last stage (its valid bit). A pipe
+# group whose pipe has no register in the netlist is left out.
+Group = collections.namedtuple("Group", "name pool module registers enable strobes note pipe bits",
+                               defaults=(None, None))
 RESET_STROBE = r"reg:^u_reset\.rst_root\$"
 GROUPS = [
     Group("select_store", "free", "csi_select",
@@ -56,7 +64,7 @@ GROUPS = [
     Group("pair_pins", "free", "csi_bank_pair",
           r"^g_antenna\[(?P<index>\d)\]\.u_bank_pair\.(pin_addr|pin_wdata)\[",
           "ingest_hit or engine_hit (wr_valid, lane_rd, res_rd, res_wr)",
-          [r"reg:^g_antenna\[{index}\]\.u_write_pipe\.g_stages\.stage\[147\]\$",
+          [r"reg:^g_antenna\[{index}\]\.u_write_pipe\.g_stages\.stage\[{last:write}\]\$",
            r"reg:^g_lane\[{index}\]\.u_lane\.bank_rd\[0\]\$",
            r"reg:^g_antenna\[{index}\]\.u_residual\.res_(rd|wr)\$"],
           "one gate for both sets of the pair"),
@@ -66,25 +74,28 @@ GROUPS = [
           [r"reg:^g_antenna\[{index}\]\.u_bank_pair\.read_return\[[01]\]\$"], ""),
     Group("stream_pipe", "free", "csi_pipe (q stream)",
           r"^g_antenna\[(?P<index>\d)\]\.u_stream_pipe\.g_stages\.stage\[",
-          "csi_mgs gate enable, one and two cycles late",
+          "csi_mgs gate enable, one cycle late at each stage",
           [r"pin:u_mgs.u_gate.u_icg.ENA"],
-          "q leaves csi_mgs on its gated clock, so a stage reloads its own value while that gate is shut"),
+          "q leaves csi_mgs on its gated clock, so a stage reloads its own value while that gate is shut",
+          "stream"),
     Group("coef_pipe", "free", "csi_pipe (coefficients)",
           r"^g_antenna\[(?P<index>\d)\]\.u_coef_pipe\.g_stages\.stage\[",
-          "residual slice gate enable, one and two cycles late",
+          "residual slice gate enable, one cycle late at each stage",
           [r"pin:g_antenna[{index}].u_residual.u_gate.u_icg.ENA"],
-          "coef leaves csi_residual on its gated clock"),
+          "coef leaves csi_residual on its gated clock",
+          "coef"),
     Group("lane_power_pipe", "free", "csi_pipe (powers)",
-          r"^g_lane\[(?P<index>\d)\]\.u_power_pipe\.g_stages\.stage\[(\d|[1-3]\d|4[2-9]|[5-7]\d|8[01])\]",
+          r"^g_lane\[(?P<index>\d)\]\.u_power_pipe\.g_stages\.stage\[(?P<bit>\d+)\]",
           "power_valid of the lane, carried along the stages",
           [r"reg:^g_lane\[{index}\]\.u_lane\.power_valid\$"],
-          "power and atom only; they change only with power_valid, whose stages lanes 0 to 2 must then keep"),
+          "power and atom only; they change only with power_valid, whose stages lanes 0 to 2 must then keep",
+          "power", (0, 39)),
     Group("lane_request_pipe", "free", "csi_pipe (intermediate requests)",
-          r"^g_lane\[(?P<index>\d)\]\.u_inter_request_pipe\.g_stages\.stage\["
-          r"(\d|[1-6]\d|70|7[3-9]|[89]\d|1[0-3]\d|14[0-3])\]",
+          r"^g_lane\[(?P<index>\d)\]\.u_inter_request_pipe\.g_stages\.stage\[(?P<bit>\d+)\]",
           "inter_req of the lane, carried along the stages",
           [r"reg:^g_lane\[{index}\]\.u_lane\.inter_req\$"],
-          "address and write data only; inter_addr and inter_wdata change only with inter_req"),
+          "address and write data only; inter_addr and inter_wdata change only with inter_req",
+          "inter_request", (0, 70)),
     Group("control_packet", "free", "csi_control",
           r"^u_control\.packet\[",
           "done and done_good", [r"reg:^u_ingest\.done\$"], ""),
@@ -404,6 +415,16 @@ def read_top_modules(path):
     return modules
 
 
+def read_pipe_widths(path):
+    with open_text(path) as handle:
+        text = handle.read()
+    widths = {kind: int(width) for width, kind in re.findall(
+        r"\bcsi_pipe\s*#\s*\(\s*\.WIDTH\s*\(\s*(\d+)\s*\).*?\)\s*u_(\w+)_pipe\s*\(", text, re.S)}
+    if not widths:
+        raise InputError(f"{path}: no csi_pipe instance")
+    return widths
+
+
 # CLOCK NETWORK
 def build_connectivity(instances, cells):
     loads = collections.defaultdict(list)
@@ -525,6 +546,69 @@ def area_of(unit):
     return unit
 
 
+# PIPE GROUPS
+def pipe_stages_of(registers, pipe_widths):
+    stages = {}
+    for kind, width in pipe_widths.items():
+        pattern = re.compile(rf"\.u_{kind}_pipe\.g_stages\.stage\[(\d+)\]")
+        bits = [int(found.group(1)) for found in map(pattern.search, registers) if found]
+        stages[kind] = max(bits) // width + 1 if bits else 0
+    return stages
+
+
+def groups_present(groups, pipe_stages, pipe_widths):
+    present = []
+    for group in groups:
+        if group.pipe is None:
+            present.append(group)
+        elif group.pipe not in pipe_widths:
+            raise InputError(f"group {group.name}: no csi_pipe u_{group.pipe}_pipe in the top RTL")
+        elif pipe_stages[group.pipe]:
+            present.append(group)
+        else:
+            print(f"group {group.name} left out: u_{group.pipe}_pipe has no register")
+    return present
+
+
+def members_of(groups, registers, pipe_widths):
+    member = {}
+    group_members = collections.defaultdict(list)
+    for group in groups:
+        pattern = re.compile(group.registers)
+        for name in registers:
+            found = pattern.search(name)
+            if not found:
+                continue
+            if group.bits is not None:
+                low, high = group.bits
+                if not low <= int(found.group("bit")) % pipe_widths[group.pipe] <= high:
+                    continue
+            if name in member:
+                raise InputError(f"{name} is in groups {member[name]} and {group.name}")
+            member[name] = group.name
+            index = found.groupdict().get("index") or ""
+            group_members[(group.name, index)].append(name)
+        if not any(key[0] == group.name for key in group_members):
+            raise InputError(f"group {group.name} matches no register")
+    return member, group_members
+
+
+def expand_strobe(strobe, index, pipe_stages, pipe_widths):
+    strobe = strobe.replace("{index}", index)
+    for pipe in re.findall(r"\{last:(\w+)\}", strobe):
+        if not pipe_stages.get(pipe):
+            raise InputError(f"strobe {strobe}: u_{pipe}_pipe has no register")
+        strobe = strobe.replace(f"{{last:{pipe}}}", str(pipe_stages[pipe] * pipe_widths[pipe] - 1))
+    return strobe
+
+
+def register_text(group, pipe_widths):
+    if group.bits is None:
+        return group.registers
+    low, high = group.bits
+    return f"{group.registers}, bits {low} to {high} of each {pipe_widths[group.pipe]}-bit stage"
+
+
 # TABLES
 def print_table(title, header, rows, out, file_name):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
@@ -585,6 +669,7 @@ def main():
     components = read_def_components(paths["DEF"])
     activity = read_activity(paths["activity"])
     modules = read_top_modules(paths["top RTL"])
+    pipe_widths = read_pipe_widths(paths["top RTL"])
     print(f"read {len(report)} instances of {top}, {len(instances)} in the netlist, "
           f"{len(activity)} activity entries, {len(cells)} Liberty cells")
 
@@ -701,21 +786,9 @@ def main():
         return modules.get(instance, "-")
 
     # GROUP MEMBERSHIP
-    member = {}
-    group_members = collections.defaultdict(list)
-    for group in GROUPS:
-        pattern = re.compile(group.registers)
-        for name in registers:
-            found = pattern.search(name)
-            if not found:
-                continue
-            if name in member:
-                raise InputError(f"{name} is in groups {member[name]} and {group.name}")
-            member[name] = group.name
-            index = found.groupdict().get("index") or ""
-            group_members[(group.name, index)].append(name)
-        if not any(key[0] == group.name for key in group_members):
-            raise InputError(f"group {group.name} matches no register")
+    pipe_stages = pipe_stages_of(registers, pipe_widths)
+    groups = groups_present(GROUPS, pipe_stages, pipe_widths)
+    member, group_members = members_of(groups, registers, pipe_widths)
 
     # PER-INSTANCE TABLE
     rows = []
@@ -904,8 +977,7 @@ def main():
 
     # CANDIDATES
     def strobe_high(strobe, index):
-        kind, pattern = strobe.split(":", 1)
-        pattern = pattern.replace("{index}", index)
+        kind, pattern = expand_strobe(strobe, index, pipe_stages, pipe_widths).split(":", 1)
         if kind == "pin":
             return pin_activity(*pattern.rsplit(".", 1))[1]
         matched = [name for name in registers if re.search(pattern, name)]
@@ -920,7 +992,7 @@ def main():
     candidate_rows = []
     legend = []
     totals = collections.defaultdict(float)
-    for group in GROUPS:
+    for group in groups:
         keys = sorted(key for key in group_members if key[0] == group.name)
         count = saving_flops = saving_leaves = cost = now = 0.0
         duties = []
@@ -958,7 +1030,7 @@ def main():
         candidate_rows.append([group.name, group.pool, group.module, int(count), rtl_enable,
                                f"{duty:.4f}", f"{max(floors):.4f}", mw(now), clones_total, mw(cost),
                                mw(saving_flops), mw(saving_leaves), mw(net)])
-        legend.append([group.name, group.registers, group.enable, group.note])
+        legend.append([group.name, register_text(group, pipe_widths), group.enable, group.note])
     candidate_rows.sort(key=lambda row: (row[1] != "free", -float(row[-1])))
     print_table("Candidate gates, ranked by net saving (mW; duty is the enable's estimated high fraction, "
                 "the floor the fastest register's toggles a cycle)",

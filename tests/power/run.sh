@@ -6,12 +6,13 @@ record=${POWER_RECORD:-build/signoff/r14_record_eco}
 netlist=${POWER_NETLIST:-build/eco/layout/kangaroo_csi.v}
 layout=${POWER_DEF:-build/eco/layout/kangaroo_csi.def}
 config=${POWER_CONFIG:-signoff/kangaroo_csi_eco.toml}
+top_rtl=${POWER_TOP_RTL:-rtl/kangaroo_csi.sv}
 work=${POWER_WORK:-build/power_baseline/tests}
 mkdir -p "$work"
 
 breakdown() {
     python3 scripts/power/breakdown.py --record "$record" --netlist "$netlist" --def "$layout" \
-        --config "$config" "$@"
+        --config "$config" --top-rtl "$top_rtl" "$@"
 }
 
 expect_failure() {
@@ -28,6 +29,9 @@ expect_failure() {
     fi
     echo "ok   $name: $(grep -m1 '^FAIL' "$work/$name.log")"
 }
+
+# Pipe groups on two, one and no stages, and their bad inputs.
+python3 tests/power/pipe_names.py || exit 1
 
 instances=$record/power/instances.tsv
 activity=$record/activity/activity.tcl
