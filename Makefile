@@ -20,6 +20,7 @@ $(STAMPS)/%.sha: FORCE
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 include tools/tools.mk
+include tools/area_units.mk
 include tools/eco.mk
 -include tools/views.mk
 
@@ -246,6 +247,30 @@ g1200-checks: $(MACRO_VIEWS) g1200-views lp-views
 g1200-gate-reset: $(MACRO_VIEWS) g1200-layout
 	GATE_RESET_WORK=build/g1200/gate_reset tests/gate_reset/run.sh $(G3_LAYOUT).v $(G3_LAYOUT).spef \
 		$(G3_SDC_DIR)/$(DESIGN)_func.sdc
+
+# RELEASE 4.0
+# The area-recovered derivative of release 2.0, built in a copy with the
+# patches of eco/, lp/ and area/ in build/area/tree. Its outline comes from
+# its own netlist, and its chain banks and trunk taps are placed on its own
+# edges, without release 1.1's chain reference.
+AREA_TREE = build/area/tree
+
+.PHONY: area-tree area-outline area-place area-layout
+
+area-tree:
+	scripts/lp_tree.sh $(AREA_TREE) eco lp area
+
+# The outline in area/flow.patch must be the one derived from the copy's
+# synthesized netlist.
+area-outline: area-tree
+	$(MAKE) -C $(AREA_TREE) --no-print-directory synth THREADS=$(THREADS)
+	python3 scripts/area/outline.py --netlist $(AREA_TREE)/$(NETLIST) --check $(AREA_TREE)/flow/config.mk
+
+area-place: area-outline
+	$(MAKE) -C $(AREA_TREE) --no-print-directory place check-place check-floorplan THREADS=$(THREADS)
+
+area-layout: area-outline
+	$(MAKE) -C $(AREA_TREE) --no-print-directory eco ECO_HOLD_TARGET=$(LP_HOLD_TARGET_PS) THREADS=$(THREADS)
 
 # OWN CHECKS
 # Those of one layout first, for each release, then the hand-off views with

@@ -41,6 +41,8 @@ class Def:
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         self.die_units = [int(value) for value in die.groups()]
         self.die = [value / self.units for value in self.die_units]
+        self.rows = [[int(value) for value in match.groups()] for match in
+                     re.finditer(r"\nROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text)]
         self.components = {}
         for match in re.finditer(r"\n    - (\S+) (\S+)(.*?);", self.section(text, "COMPONENTS")[0], re.S):
             name, master, body = match.groups()
@@ -360,12 +362,36 @@ def check_utilization(report, design, sizes, core):
 
 
 # OUTLINE
-def check_outline(report, design):
+def check_outline(report, design, settings):
     left, bottom, right, top = design.die_units
     width, height = right - left, top - bottom
     report.check(width == ASPECT * height,
                  "outline %.3f x %.3f um, aspect %.4f (want exactly %d:1 to the database unit)"
                  % (width / design.units, height / design.units, width / height, ASPECT))
+    pitch = round(float(settings["M9_PITCH"]) * design.units)
+    report.check(width % pitch == 0,
+                 "die width %.3f um is %.3f pitches of the %s um M8/M9 mesh (want a whole number)"
+                 % (width / design.units, width / pitch, settings["M9_PITCH"]))
+
+
+# The rows must fill the configured core, and the core top must lie on a row
+# whose index is 4 modulo 8, where a memory flush with it has its M4 pins on
+# the M4 tracks.
+def check_rows(report, design, core):
+    if not design.rows:
+        report.check(False, "rows in the floorplan DEF")
+        return
+    heights = sorted({y for _, y, _, _ in design.rows})
+    height = min(b - a for a, b in zip(heights, heights[1:])) if len(heights) > 1 else 0
+    box = [min(x for x, _, _, _ in design.rows), heights[0],
+           max(x + count * step for x, _, count, step in design.rows), heights[-1] + height]
+    want = [round(value * design.units) for value in core]
+    report.check(box == want, "rows span %s um (want the configured core %s)"
+                 % (" ".join("%g" % (value / design.units) for value in box), " ".join("%g" % value for value in core)))
+    row = box[3] / height if height else 0
+    report.check(height > 0 and row == int(row) and int(row) % 8 == 4,
+                 "core top on row %g, %.3f um below the die top (want an index of 4 modulo 8)"
+                 % (row, (design.die_units[3] - box[3]) / design.units))
 
 
 def check_layers(report, settings):
@@ -391,8 +417,9 @@ def main():
     report = Report()
     floorplan = Def(arguments.floorplan)
     check_utilization(report, floorplan, sizes, core)
+    check_rows(report, floorplan, core)
     placed = Def(arguments.placed)
-    check_outline(report, placed)
+    check_outline(report, placed, settings)
     roles = check_macros(report, placed, sizes, settings, core)
     check_keepouts(report, placed, roles, settings)
     check_pins(report, placed, roles)
