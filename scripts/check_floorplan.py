@@ -284,8 +284,13 @@ def check_chain_banks(report, design, settings, core):
             west.update(inst for inst, _ in reachable(design, design.net_of.get(("PIN", name)), {"D"}))
         elif name.startswith("chain_out_"):
             east.add(driver(design, design.net_of.get(("PIN", name))))
-    far_west = [name for name in west if design.components[name]["x"] > core[0] + column]
-    far_east = [name for name in east if name is None or design.components[name]["x"] < core[2] - column]
+    # Edges in database units, since a column edge such as 387.72 - 4.32 um
+    # is not exact in floating point.
+    def units(value):
+        return round(value * design.units)
+    far_west = [name for name in west if units(design.components[name]["x"]) > units(core[0] + column)]
+    far_east = [name for name in east
+                if name is None or units(design.components[name]["x"]) < units(core[2] - column)]
     report.check(len(west) == 70 and not far_west,
                  "%d west chain registers in the %.2f um column at the west edge %s" % (len(west), column, far_west[:3]))
     report.check(len(east) == 70 and not far_east,

@@ -36,3 +36,23 @@ expect_failure signal_layers "signal routing" "$work/config.mk" "$placed"
 # The earlier outline of 410.4 x 105.84 um, 3.88:1.
 sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 410400 105840 ) ;/' "$placed" > "$work/narrow.def"
 expect_failure narrow_outline "want exactly 4:1" flow/config.mk "$work/narrow.def"
+
+# An east chain register one site west of its column. The column's own edge
+# is legal, which the check compares in database units.
+python3 - flow/config.mk "$placed" "$work/east_chain.def" <<'PY'
+import re, sys
+config, source, target = sys.argv[1:]
+settings = dict(re.findall(r"^export (\w+)\s*=\s*(.*?)\s*$", open(config).read(), re.M))
+core_right = float(settings["CORE_AREA"].split()[2])
+column = float(settings["CHAIN_COLUMN"])
+text = open(source).read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+edge = round((core_right - column) * units)
+site = round(0.054 * units)
+pattern = r"(- u_chain\.chain_east_data\\\[1\\\]\$_DFF_P_ \S+ \+ PLACED \( )(\d+)( \d+ \))"
+moved, count = re.subn(pattern, lambda m: m.group(1) + str(edge - site) + m.group(3), text, count=1)
+if count != 1:
+    sys.exit("no east chain register to move")
+open(target, "w").write(moved)
+PY
+expect_failure east_chain_column "east chain registers" flow/config.mk "$work/east_chain.def"
