@@ -414,6 +414,329 @@ and 107.8 ps to spare at a driver delay of 200 ps, and the copy without the
 gate fails (run r38). As at 1.0 GHz, a packer whose ``rst_n`` comes from
 anywhere else must take ARESETn low asynchronously.
 
+Release 4.0
+===========
+
+Release 4.0 is the area-recovered derivative of release 2.0 for new arrays.
+Every port carries the same function, bit-exact, at 1.0 GHz in the
+functional mode and 100 MHz in shift, with N = 4 and release 2.0's ten
+memories, ports, pin sides, modes, clock structure and reset behaviour. It
+fits a smaller 4:1 outline, so its height, pin offsets and strap pitch
+differ from those of every earlier release. An array of 4.0 is therefore
+all 4.0, and a 4.0 is not a drop-in for release 1.x, 2.0 or 3.0. Its chain
+banks and trunk taps are placed on its own edges, and their clock is held
+only to the rule of every layout, within 30 ps of the mean arrival at every
+corner. The limits are the release limits with the die-area goal at most
+39,400 um2.
+
+Area recovery
+-------------
+
+The changes are patches in ``area/``, which ``make area-tree`` applies after
+those of ``eco/`` and ``lp/`` to a copy in ``build/area/tree``:
+
+- ``area/rtl_pipes.patch`` cuts the distance stages to what release 2.0's
+  routed timing needs (run r41): one stage on the ingest write bus, one each
+  way on the q stream and coefficients and on the intermediate memory's
+  requests and read data, and none on the lane powers. The chain banks and
+  the ingest copy register are not changed.
+- ``area/rtl_share.patch`` runs each residual slice's complex products on the
+  delay-stage multiplier of its antenna's lane, widened to 16 x 16, which is
+  idle in every update slot. The slice's operands enter the lane's first
+  stage in the cycle in which they entered the slice's own, and the sums
+  return two cycles later, so no cycle moves at any port of the lane, the
+  slice, the bank pair or ``csi_select``. The lane's product registers get a
+  gate of their own, whose enable is the lane's own ORed with the slice's
+  load term and the reset. At N = 2 the slices keep their own multipliers, since a lane
+  serves two antennas whose slices compute in the same cycles, and at N = 8
+  lane 2a takes the products of antenna a.
+- ``area/rtl_storage.patch`` moves the working vector of ``csi_mgs`` (16
+  words, 1,024 flops) into words 0 to 15 of the intermediate memory, whose
+  port the lanes leave free in every update and report cycle.
+- ``area/flow.patch`` synthesizes at high effort at the same 780 ps target,
+  which took 295 um2 off release 2.0's RTL (run r35), sets the outline of
+  `Outline of release 4.0`_ and drops release 1.1's chain reference.
+
+.. list-table:: Gains by unit, synthesis at 780 ps with every module kept
+   :header-rows: 1
+
+   * - Change
+     - Units
+     - Area (um2)
+     - Flops
+   * - distance stages (run r41)
+     - ``csi_pipe``, 24 instances
+     - -523
+     - -1,560
+   * - shared products
+     - 4 lanes +523.7, 4 residual slices -1,667.0
+     - -1,143.3
+     - -956
+   * - working vector in memory
+     - ``csi_mgs`` -545.9, ``csi_inter`` +4.6
+     - -541.3
+     - -1,096
+
+The flow synthesizes the whole netlist flat, which gives 18,377.2 um2 with
+the memories. At the floorplan, with every flop grown to its scan twin and
+one tie cell for each tie load, the standard cells take 2,857.23 um2
+(17.6%) less than those of release 2.0.
+
+.. list-table:: Whole netlist
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 4.0
+   * - registers
+     - 19,744
+     - 16,124
+   * - standard cells at the floorplan
+     - 16,219.35 um2
+     - 13,362.12 um2
+   * - cells and memories at the floorplan
+     - 22,559.57 um2
+     - 19,702.34 um2
+   * - die
+     - 418.08 x 104.52 um (43,698 um2)
+     - 388.8 x 97.2 um (37,791 um2)
+   * - starting utilization
+     - 53.15%
+     - 53.31%
+
+Schedule of release 4.0
+-----------------------
+
+The pipes and the working vector move cycles against `Schedule and
+throughput`_ and `Update slot and report`_, and the shared products move
+none. Below, S is the number of distance stages each way on the q stream
+and the coefficients (2 in release 2.0, 1 in 4.0) and j the number of
+earlier atoms of the same port. The figures in this table are read from the
+RTL.
+
+.. list-table:: Cycles that move
+   :header-rows: 1
+
+   * - Step
+     - Release 2.0
+     - Release 4.0
+     - Change
+   * - intermediate read, request to data at the lane
+     - 7
+     - 5
+     - the Doppler stage ends 2 cycles sooner in each of the 8 passes
+   * - lane powers to selection
+     - 2 stages
+     - none
+     - each choice comes 2 cycles sooner after its pass
+   * - ingest writes to the bank pairs
+     - 2 stages
+     - 1 stage
+     - none in the schedule, since control still waits 8 cycles after
+       ``done``
+   * - update slot with a residual rewrite
+     - ``106 + S + 37 j`` = ``108 + 37 j``
+     - ``123 + S + 55 j`` = ``124 + 55 j``
+     - ``+16 + 18 j``
+   * - last slot, coefficients only, worst case (j = 7)
+     - 335
+     - 476
+     - +141
+   * - back-substitution and formatting, K = 8
+     - at most 150
+     - at most 193
+     - up to +43
+
+In an update slot the working vector adds ``17 + 18 j`` cycles, and one
+stage fewer each way takes one off:
+
+- The atom is written into the memory in 16 cycles before the first read
+  of v.
+- Each earlier atom takes 55 cycles instead of 37, because the v update
+  reads and writes the single port on alternate cycles.
+- The scale and the two q streams start one cycle later, since memory data
+  comes three cycles after its request, one more than from flops. In the
+  stream state the coefficients are requested at counts 2, 4, .. 32, the
+  scale launches at 3, 5, .. 33 and the rewrite is requested at 38, 40,
+  .. 68, with the q data four cycles behind each request. The last rewrite
+  request reaches its residual S + 1 cycles later and its write 11 cycles
+  after that, and the slot ends at count ``81 + S`` (``80 + S`` in 2.0).
+
+A slot with a rewrite has j of at most 6 and lasts at most 454 cycles, and
+the last slot at most 476, so every slot stays within the 512 cycles that
+the schedule gives it.
+
+In back-substitution a level that has later iterations of its port waits 6
+steps before its first term, so its n terms launch at steps 6 to
+``2n + 5``. Its b reads, three steps ahead of each launch, then come after
+the two writes of the previous level's b. Levels without such iterations do
+not wait. Co-phasing reads b one cycle later, so z of atom m reaches the
+report's multipliers at count ``11 + 3m`` (``10 + 3m`` in 2.0), still after
+the last threshold launch.
+
+At N = 4 the pipes take 41 cycles off a report (8 x 2 for the intermediate
+reads, 8 x 2 for the powers, 7 for the slots with a rewrite and 2 for the
+last slot). The working vector adds 17 cycles a slot, 18 for each earlier
+atom of the same port and up to 43 in back-substitution and co-phasing, so
+its cost depends on how the chosen atoms fall on ports. The bench measured
+the figures below with all three patches. The N = 4 rows are the locked
+bench's workload, and the N = 2 and N = 8 rows are the regressions at those
+N.
+
+.. list-table:: Bench figures (cycles)
+   :header-rows: 1
+
+   * - Case
+     - Release 2.0
+     - Release 4.0
+     - Limit
+   * - report interval, N = 4
+     - 18,483
+     - 18,693
+     - 24,000
+   * - report latency, N = 4
+     - 18,340
+     - 18,460
+     - 22,528
+   * - report latency, N = 2 (``workload_n2``)
+     - 35,771
+     - 35,915
+     - 40,960
+   * - report latency, N = 8 (``workload_n2``)
+     - 10,186
+     - 10,510
+     - 13,312
+
+The hazards of release 2.0 keep their cycles:
+
+- Residual loop. A residual word's write still comes 7 cycles after its
+  read at the memory pins, with reads on even and writes on odd cycles of a
+  stream. The remaining stream stage sits ahead of the slice, and both the
+  request and its q data pass it. The shared products return in the cycle
+  in which the slice's own second stage held them, and the rewrite still
+  subtracts from the word in the bank pair's output register. The
+  assertions ``no_read_with_write`` and ``write_within_eight`` are
+  unchanged.
+- Running maximum. Only the stages ahead of ``csi_select`` go. The 40-bit
+  compare and select stays one cycle, with its operands registered inside
+  ``csi_select``.
+- Chain. The chain banks are not changed, so a word leaves the east edge
+  exactly two cycles after it enters the west edge.
+
+Working vector in the intermediate memory
+-----------------------------------------
+
+The working vector holds v and then q during an update slot, and b during
+back-substitution and co-phasing, in the layout of the atom memory.
+``csi_mgs`` drives ``work_req``, ``work_we``, ``work_addr`` (4 bits, words 0
+to 15) and ``work_wdata`` (64 bits) into ``csi_inter``, which merges them
+with the lane requests without arbitration. A request presented in cycle c
+reaches the memory pins in cycle c + 1, and its read data is in the
+memory's output register, which the lanes share, in cycle c + 3 until the
+next read returns.
+
+The lanes use the intermediate memory only in the pass and recompute
+states. Control starts no pass between ``upd_start`` and ``upd_done``, nor
+between ``rpt_start`` and ``rpt_done``, and a choice follows the last power
+of its pass, which follows the lanes' last intermediate read. So the lanes
+never access the memory in the update and report states. Their next pass
+writes every word before it reads it, so they never read what ``csi_mgs``
+left there.
+
+.. list-table:: Working-vector accesses (counts from 0 in each state of ``csi_mgs``)
+   :header-rows: 1
+
+   * - State
+     - Reads
+     - Writes
+   * - atom generation, 16 cycles
+     -
+     - atom words 0 to 15 at 0 to 15
+   * - projection, 55 cycles for each earlier atom
+     - v for R at 0 to 15, v for the update at 21, 23, .. 51
+     - updated v at 24, 26, .. 54
+   * - norm
+     - v at 0 to 15
+     -
+   * - stream
+     - v for the scale at 0, 2, .. 30, q for the rewrite at 39, 41, .. 69
+       (not in the last slot)
+     - q at 7, 9, .. 37 (not in the last slot)
+   * - back-substitution, level with n terms
+     - b at steps 3 to ``2n + 2``
+     - b of the level at steps 0 and 1 of the next level, or in the two
+       cycles after the last level
+   * - co-phasing
+     - b of the strongest atom in the cycle of ``cophase_start`` and the
+       next, b of atom m in the cycle of ``cophase_step`` and the next
+     -
+
+At most one working-vector access falls in a cycle, and the assertion
+``one_work_access`` in ``csi_mgs`` checks it. The assertion
+``work_apart_from_lanes`` in ``csi_inter`` fails on any cycle with both a
+working-vector request and a lane request, and ``products_apart`` in
+``csi_lane`` on any cycle in which a slice's operands meet a valid
+delay-stage operand on the shared multiplier.
+
+Every read is of a word written earlier in the same slot, or in the same
+back-substitution for co-phasing, so no read after a reset finds a word
+that was not written. With ``rpt_tready`` low the report waits for room in
+the FIFO before it starts the back-substitution, so no waiting step holds
+the memory.
+
+Outline of release 4.0
+----------------------
+
+``scripts/area/outline.py`` derives the outline from the synthesized
+netlist, and ``make area-outline`` checks the flow's setting against it.
+The rules are these:
+
+- The die is exactly four times as wide as it is tall.
+- Its width is a whole number of M8/M9 strap pitches, so that the straps
+  continue across an abutment of two 4.0 instances. The pitch is a whole
+  number of 0.08 um M8/M9 tracks from 132 to 136 (10.56 to 10.88 um). Two
+  tracks either way is the least spread at which the widths of n and n + 1
+  pitches overlap for every n from 35 to 39, so the width moves in steps of
+  about 3 um and never jumps a whole pitch.
+- The core starts 1.08 um in from the west edge and 0.54 um up from the
+  bottom, as in release 2.0, and ends at least 1.08 um from the east edge,
+  a whole number of sites wide.
+- The core top is the highest row of index 4 modulo 8 that leaves at least
+  two rows below the die top for the report pins, so that a memory flush
+  with it has its M4 pins on the M4 tracks.
+- The standard cells at the floorplan and the 6,340.22 um2 of memories take
+  53.0 +- 0.5% of the core at the start. The outline is the smallest die
+  within that band, and of equal widths the one whose pitch is nearest
+  10.72 um.
+
+.. list-table:: Outline of release 4.0 and the next smaller die
+   :header-rows: 1
+
+   * - Item
+     - Chosen
+     - Next smaller
+   * - die
+     - 388.8 x 97.2 um (37,791 um2)
+     - 385.92 x 96.48 um (37,234 um2)
+   * - strap pitch
+     - 36 pitches of 10.8 um (135 tracks)
+     - 36 pitches of 10.72 um (134 tracks)
+   * - core
+     - 1.08 0.54 387.72 96.12 um (386.64 x 95.58 um, 36,955 um2), top on
+       row 356
+     - 1.08 0.54 384.804 93.96 um (35,847 um2), top on row 348
+   * - starting utilization
+     - 53.31%
+     - 54.96%, over the band
+
+The core top moves by a whole period of eight rows (2.16 um) only at about
+every third width step, and such a step grows the core by about 3%, more than
+the band's width of about 1.9%. Some netlist sizes therefore have no legal
+outline: cells and memories of 19,178 to 19,401 um2 are over the band on
+the 385.92 um die and under it on the 388.8 um die, and the script then
+fails and names the outlines on either side. The 4.0 netlist is not one of
+them, at 19,702.34 um2.
+
 Parameters
 ==========
 
