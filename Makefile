@@ -55,13 +55,14 @@ build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $(call stamp,macr
 macro-views: $(MACRO_VIEWS)
 
 # LAYOUT PICTURES
-# The README's picture of the 1.0 GHz hand-off layout, and one of release
-# 3.0: memories, cell density, pins, the clock trunk and the M8 and M9 straps.
+# The README's picture of the 1.0 GHz hand-off layout, and those of releases
+# 3.0 and 4.0: memories, cell density, pins, the clock trunk and the M8 and M9 straps.
 .PHONY: picture-layout picture-test
 
-picture-layout: lp-layout g1200-layout scripts/picture_layout.py
+picture-layout: lp-layout g1200-layout area-layout scripts/picture_layout.py
 	python3 scripts/picture_layout.py --def $(LP_LAYOUT).def --output doc/images/layout.png --lef $(views_lefs)
 	python3 scripts/picture_layout.py --def $(G3_LAYOUT).def --output doc/images/layout_1200.png --lef $(views_lefs)
+	python3 scripts/picture_layout.py --def $(AREA_LAYOUT).def --output doc/images/layout_area.png --lef $(views_lefs)
 
 picture-test: $(ECO_LAYOUT)/eco.done
 	tests/picture/run.sh $(ECO_LAYOUT)/$(DESIGN).def $(views_lefs)
@@ -71,7 +72,7 @@ picture-test: $(ECO_LAYOUT)/eco.done
 # with their mutants, the release 1.1 bench on the patched copy, the
 # lane-count regression, the flow through placement with its checks, the
 # equivalence proof of the placed netlist, the sign-off constraints on the
-# placed DEF, and the same for releases 2.0 and 3.0, side by side.
+# placed DEF, and the same for releases 2.0, 3.0 and 4.0, side by side.
 ci: $(MACRO_VIEWS)
 	python3 -m pytest -q model
 	python3 tests/choice_bench/make_cases.py --check
@@ -86,21 +87,23 @@ ci: $(MACRO_VIEWS)
 	status=0; \
 	$(MAKE) --no-print-directory lp-ci THREADS=$(CI_THREADS) > build/ci_lp.log 2>&1 & lp=$$!; \
 	$(MAKE) --no-print-directory g1200-ci THREADS=$(CI_THREADS) > build/ci_g1200.log 2>&1 & g1200=$$!; \
-	wait $$lp || status=1; wait $$g1200 || status=1; \
-	cat build/ci_lp.log build/ci_g1200.log; \
+	$(MAKE) --no-print-directory area-ci THREADS=$(CI_THREADS) > build/ci_area.log 2>&1 & area=$$!; \
+	wait $$lp || status=1; wait $$g1200 || status=1; wait $$area || status=1; \
+	cat build/ci_lp.log build/ci_g1200.log build/ci_area.log; \
 	exit $$status
 
-# The two releases' flows share the machine in CI. They run as two makes
+# The three releases' flows share the machine in CI. They run as three makes
 # side by side, not under make -j, since the flow's own makefile runs its
 # stages one at a time.
-CI_THREADS ?= 6
+CI_THREADS ?= 5
 
 # SIGN-OFF
 # Rebuilds every stage of release 1.0 to its final layout, the release 1.1
-# ECO on that layout, releases 2.0 and 3.0 in their copies and the hand-off
-# views, then runs the sign-off command on the four configurations and the
-# project's own checks. Three lanes run side by side: 1.0 then 1.1, 3.0 then
-# 2.0, and the own checks; SIGNOFF_JOBS sets each sign-off's parallel checks,
+# ECO on that layout, releases 2.0, 3.0 and 4.0 in their copies and the
+# hand-off views, then runs the sign-off command on the five configurations
+# and the project's own checks. Three lanes run side by side: 1.0, 1.1 then
+# 4.0; 3.0 then 2.0; and the own checks. Two sign-off lanes side by side
+# peaked at 37.0 GB of 47 (run r39), so 4.0 joins a lane. SIGNOFF_JOBS sets each sign-off's parallel checks,
 # and SIGNOFF_ARGS=--release applies the release bars. Every check runs, and
 # the target fails at the end if any of them failed.
 FINAL = $(FLOW_WORK)/eco/$(DESIGN)
@@ -111,18 +114,18 @@ SIGNOFF_LOGS  = build/signoff/logs
 signoff_run = signoff run signoff/$(DESIGN)$(1).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(2) \
 	> $(SIGNOFF_LOGS)/$(2).log 2>&1 || echo $(2) >> $(SIGNOFF_LOGS)/failed
 
-signoff: $(MACRO_VIEWS) eco eco-synth eco-layout views lp-views g1200-views
+signoff: $(MACRO_VIEWS) eco eco-synth eco-layout views lp-views g1200-views area-views
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
-	{ $(call signoff_run,,full); $(call signoff_run,_eco,eco); } & \
+	{ $(call signoff_run,,full); $(call signoff_run,_eco,eco); $(call signoff_run,_area,area); } & \
 	{ $(call signoff_run,_1200,g1200); $(call signoff_run,_lp,lp); } & \
-	{ for target in own-checks lp-checks g1200-checks; do \
+	{ for target in own-checks lp-checks g1200-checks area-checks; do \
 		$(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 || echo $$target >> $(SIGNOFF_LOGS)/failed; \
 	  done; } & \
 	wait
-	for log in full eco g1200 lp; do grep -E '^(SIGNOFF|FAIL|figures)' $(SIGNOFF_LOGS)/$$log.log || echo "no verdict in $$log.log"; done
+	for log in full eco area g1200 lp; do grep -E '^(SIGNOFF|FAIL|figures)' $(SIGNOFF_LOGS)/$$log.log || echo "no verdict in $$log.log"; done
 	grep -hE '^(CHECK|PASS|FAIL|ok|wrong)' $(SIGNOFF_LOGS)/own-checks.log $(SIGNOFF_LOGS)/lp-checks.log \
-		$(SIGNOFF_LOGS)/g1200-checks.log | grep -v '^ok' || true
+		$(SIGNOFF_LOGS)/g1200-checks.log $(SIGNOFF_LOGS)/area-checks.log | grep -v '^ok' || true
 	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "failed: $$(cat $(SIGNOFF_LOGS)/failed)"; exit 1; fi
 
 # RELEASE 2.0
@@ -253,9 +256,19 @@ g1200-gate-reset: $(MACRO_VIEWS) g1200-layout
 # patches of eco/, lp/ and area/ in build/area/tree. Its outline comes from
 # its own netlist, and its chain banks and trunk taps are placed on its own
 # edges, without release 1.1's chain reference.
-AREA_TREE = build/area/tree
+AREA_TREE    = build/area/tree
+AREA_WORK    = build/area
+AREA_LAYOUT  = $(AREA_TREE)/build/flow/eco/$(DESIGN)
+AREA_SDC_DIR = $(AREA_TREE)/constraints
+AREA_VIEWS_ARGS = $(LP_VIEWS_ARGS)
+AREA_SIGNOFF_VARS = -D tree=$(AREA_TREE) -D layout=$(AREA_TREE)/build/flow/eco
 
-.PHONY: area-tree area-outline area-place area-layout
+# The copy's own list of sources, read once it exists, since the area
+# patches may add modules.
+AREA_RTL_FILES = $(addprefix $(AREA_TREE)/,$(shell python3 -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(AREA_TREE)/design.json))
+
+.PHONY: area-tree area-outline area-place area-layout area-views area-checks area-gate-reset area-ci
 
 area-tree:
 	scripts/lp_tree.sh $(AREA_TREE) eco lp area
@@ -271,6 +284,44 @@ area-place: area-outline
 
 area-layout: area-outline
 	$(MAKE) -C $(AREA_TREE) --no-print-directory eco ECO_HOLD_TARGET=$(LP_HOLD_TARGET_PS) THREADS=$(THREADS)
+
+area-views: area-layout
+	$(MAKE) -C $(AREA_TREE) --no-print-directory views $(AREA_VIEWS_ARGS)
+
+# Release 4.0 in CI: its limits against the release limits, the outline
+# script, both benches on its RTL, the proofs of its changed modules, the
+# flow through placement after the outline check with the placement and
+# floorplan checks, the proof of its placed netlist and the early sign-off
+# checks.
+area-ci: $(MACRO_VIEWS) area-tree
+	tests/limits_area/run.sh
+	tests/area_outline/run.sh
+	signoff run signoff/$(DESIGN)_area.toml $(AREA_SIGNOFF_VARS) --only lock,design,bench,coverage --out build/signoff/ci_area_function
+# The proofs against release 2.0 from reset join here once their runner,
+# tests/area_formal/run.sh, is in the project.
+#	tests/area_formal/run.sh
+	$(MAKE) --no-print-directory area-place THREADS=$(THREADS)
+	$(MAKE) -C $(AREA_TREE) --no-print-directory equivalence THREADS=$(THREADS)
+	signoff run signoff/$(DESIGN)_area.toml $(AREA_SIGNOFF_VARS) --early $(AREA_TREE)/build/flow/def/3_5_place_dp.def \
+		--out build/signoff/ci_area_early
+
+# The own checks of release 2.0 on release 4.0, and the abutment of 4.0
+# beside 4.0. An array is all 4.0, so nothing is compared with 2.0: neither
+# the abstract nor the chain banks' clock, which the 30 ps rule bounds.
+area-checks: $(MACRO_VIEWS) area-views
+	status=0; \
+	$(MAKE) --no-print-directory layout-checks LAYOUT=$(AREA_LAYOUT) CONFIG=signoff/$(DESIGN)_area.toml \
+		SDC=$(AREA_SDC_DIR)/$(DESIGN)_func.sdc CHECKS=$(AREA_WORK)/checks CHECK_RTL="$(AREA_RTL_FILES)" || status=1; \
+	$(MAKE) -C $(AREA_TREE) --no-print-directory abutment context-hold reset-arc $(AREA_VIEWS_ARGS) || status=1; \
+	$(area_gate_reset) || status=1; \
+	exit $$status
+
+# The gate-level reset case on the release 4.0 netlist at 1.0 GHz.
+area_gate_reset = GATE_RESET_WORK=$(AREA_WORK)/gate_reset tests/gate_reset/run.sh $(AREA_LAYOUT).v $(AREA_LAYOUT).spef \
+	$(AREA_SDC_DIR)/$(DESIGN)_func.sdc
+
+area-gate-reset: $(MACRO_VIEWS) area-layout
+	$(area_gate_reset)
 
 # OWN CHECKS
 # Those of one layout first, for each release, then the hand-off views with
