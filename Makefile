@@ -297,9 +297,7 @@ area-ci: $(MACRO_VIEWS) area-tree
 	tests/limits_area/run.sh
 	tests/area_outline/run.sh
 	signoff run signoff/$(DESIGN)_area.toml $(AREA_SIGNOFF_VARS) --only lock,design,bench,coverage --out build/signoff/ci_area_function
-# The proofs against release 2.0 from reset join here once their runner,
-# tests/area_formal/run.sh, is in the project.
-#	tests/area_formal/run.sh
+	tests/area_bench/run.sh $(AREA_TREE)/rtl $(AREA_WORK)/bench_test
 	$(MAKE) --no-print-directory area-place THREADS=$(THREADS)
 	$(MAKE) -C $(AREA_TREE) --no-print-directory equivalence THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN)_area.toml $(AREA_SIGNOFF_VARS) --early $(AREA_TREE)/build/flow/def/3_5_place_dp.def \

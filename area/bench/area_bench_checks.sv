@@ -182,11 +182,15 @@ module area_residual_check (
 endmodule
 
 // INTERMEDIATE MEMORY
-// The lanes share its port in fixed slots, one request a cycle.
+// The lanes share its port in fixed slots, one request a cycle, and the
+// working vector of csi_mgs uses it only while the lanes are stopped.
 module area_inter_check (
   input wire       clk,
   input wire       rst,
-  input wire [7:0] lane_req
+  input wire [7:0] lane_req,
+  input wire       work_req,
+  input wire       work_we,
+  input wire [3:0] work_addr
 );
 
   string where;
@@ -197,10 +201,21 @@ module area_inter_check (
 
   always @(posedge clk) begin
     if (area_bench_pkg::settled && rst === 1'b0) begin
-      if ($isunknown(lane_req))
-        area_bench_pkg::fail($sformatf("%s: lane requests unknown: %b", where, lane_req));
-      else if ($countones(lane_req) > 1)
-        area_bench_pkg::fail($sformatf("%s: lane requests %b in one cycle", where, lane_req));
+      if ($isunknown({lane_req, work_req}))
+        area_bench_pkg::fail($sformatf("%s: requests unknown: lanes %b, working vector %b", where, lane_req, work_req));
+      else if (work_req && $isunknown({work_we, work_addr}))
+        area_bench_pkg::fail($sformatf("%s: working-vector access unknown: write %b, word %b", where,
+                                       work_we, work_addr));
+      else begin
+        if ($countones(lane_req) > 1)
+          area_bench_pkg::fail($sformatf("%s: lane requests %b in one cycle", where, lane_req));
+        if (work_req && lane_req != '0) begin
+          string access;
+          access = work_we ? "write" : "read";
+          area_bench_pkg::fail($sformatf("%s: working-vector %s of word %0d and lane requests %b in one cycle", where,
+                                         access, work_addr, lane_req));
+        end
+      end
     end
   end
 
@@ -240,9 +255,12 @@ bind csi_residual area_residual_check u_area_residual_check (
 );
 
 bind csi_inter area_inter_check u_area_inter_check (
-  .clk      (clk),
-  .rst      (rst),
-  .lane_req (8'(lane_req))
+  .clk       (clk),
+  .rst       (rst),
+  .lane_req  (8'(lane_req)),
+  .work_req  (work_req),
+  .work_we   (work_we),
+  .work_addr (work_addr)
 );
 
 `default_nettype wire

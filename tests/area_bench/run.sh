@@ -39,10 +39,14 @@ run() {
 # must follow. The design's own assertions are left out of these builds, so
 # that they cannot stop the run before the bound checks have spoken.
 copy() {
-    local name=$1 file=$2 from=$3 to=$4
+    local name=$1
     rm -rf "$work/$name"
     mkdir -p "$work/$name"
     cp -r "$rtl" "$work/$name/rtl"
+}
+
+edit() {
+    local name=$1 file=$2 from=$3 to=$4
     python3 - "$work/$name/rtl/$file" "$from" "$to" <<'PY' || fail "$name: the edit does not apply to $file"
 import sys
 path, old, new = sys.argv[1:]
@@ -92,55 +96,69 @@ while read -r plusargs; do
 done < area/bench/runs.txt
 
 # residual write one cycle late, on the cycle of a later read
-copy write_late csi_residual.sv "localparam int WRITE_DELAY = 7;" "localparam int WRITE_DELAY = 8;"
+copy write_late
+edit write_late csi_residual.sv "localparam int WRITE_DELAY = 7;" "localparam int WRITE_DELAY = 8;"
 expect_failure write_late "residual read and write in one cycle" +case=workload
 expect_failure write_late "without its read 7 cycles earlier" +case=workload
 expect_failure write_late "lane read 0, residual read 1 and write 1 in one cycle" +case=workload
 
 # residual write two cycles late, clear of the reads
-copy write_later csi_residual.sv "localparam int WRITE_DELAY = 7;" "localparam int WRITE_DELAY = 9;"
+copy write_later
+edit write_later csi_residual.sv "localparam int WRITE_DELAY = 7;" "localparam int WRITE_DELAY = 9;"
 expect_failure write_later "written 9 cycles after its read, not 7" +case=workload
 expect_failure write_later "without its read 7 cycles earlier" +case=workload
 
 # ingest writes into the set that the engine reads
-copy ingest_on_report kangaroo_csi.sv \
-    ".wr_set      (pair_wr_set)," ".wr_set      (!pair_wr_set),"
+copy ingest_on_report
+edit ingest_on_report kangaroo_csi.sv ".wr_set      (pair_wr_set)," ".wr_set      (!pair_wr_set),"
 expect_failure ingest_on_report "ingest write and engine access on set" +case=workload
 
 # two lanes on the intermediate memory in one cycle
-copy two_lanes kangaroo_csi.sv \
+copy two_lanes
+edit two_lanes kangaroo_csi.sv \
     ".lane_req   (inter_req)," ".lane_req   (inter_req | {inter_req[0], inter_req[LANES-1:1]}),"
 expect_failure two_lanes "lane requests .* in one cycle" +case=workload
 
-# rewrite reads three cycles apart, so that reads and writes of the stream
-# share no parity
-copy parity csi_mgs.sv \
-    "!cur_last && (count >= 8'd37) && (count <= 8'd67) && count[0]" \
-    "!cur_last && (count >= 8'd37) && (count <= 8'd82) && ((count - 8'd37) % 8'd3 == 8'd0)"
-python3 - "$work/parity/rtl/csi_mgs.sv" <<'PY'
-import sys
-path = sys.argv[1]
-text = open(path).read()
-open(path, "w").write(text.replace("stream_word = 4'((count - 8'd37) >> 1);", "stream_word = 4'((count - 8'd37) / 8'd3);"))
-PY
+# rewrite requests three cycles apart, so that reads and writes of the
+# stream share no parity
+copy parity
+edit parity csi_mgs.sv \
+    "!cur_last && (count >= 8'd38) && (count <= 8'd68) && !count[0]" \
+    "!cur_last && (count >= 8'd38) && (count <= 8'd82) && ((count - 8'd38) % 8'd3 == 8'd0)"
+edit parity csi_mgs.sv "stream_word = 4'((count - 8'd38) >> 1);" "stream_word = 4'((count - 8'd38) / 8'd3);"
 expect_failure parity "cycles before a rewrite write" +case=workload
 
-# a bound port that is renamed fails the build
-copy renamed_port csi_residual.sv \
-    "output logic [7:0]  res_addr," "output logic [7:0]  res_word,"
+# a working-vector read with every read of lane 0, in the passes
+copy work_in_pass
+edit work_in_pass kangaroo_csi.sv \
+    ".work_req   (work_req)," ".work_req   (work_req | (inter_req[0] & !inter_we[0])),"
+expect_failure work_in_pass "working-vector read of word .* and lane requests 00000001 in one cycle" +case=workload
+
+# lane requests 64 cycles late, into the update slot after the choice
+copy lanes_late
+edit lanes_late kangaroo_csi.sv \
+    $'      .STAGES (INTER_PIPE)\n    ) u_inter_request_pipe (' \
+    $'      .STAGES (INTER_PIPE + 64)\n    ) u_inter_request_pipe ('
+expect_failure lanes_late "working-vector .* and lane requests .* in one cycle" +case=workload
+
+# a bound port that is renamed fails the build at the bind and nowhere else
+copy renamed_port
+edit renamed_port csi_residual.sv "output logic [7:0]  res_addr," "output logic [7:0]  res_word,"
 sed -i "s/\bres_addr\b/res_word/g" "$work/renamed_port/rtl/csi_residual.sv"
-sed -i "s/      .res_addr   (res_addr),/      .res_word   (res_addr),/" "$work/renamed_port/rtl/kangaroo_csi.sv"
+edit renamed_port kangaroo_csi.sv "      .res_addr      (res_addr)," "      .res_word      (res_addr),"
 if build renamed_port "$work/renamed_port/rtl"; then
     fail "renamed_port: builds, but the bind names a port that is gone"
-elif ! grep -q "Signal definition not found.*res_addr" "$work/renamed_port/build.log"; then
+elif ! grep -q "area_bench_checks.sv.*Signal definition not found.*res_addr" "$work/renamed_port/build.log" \
+        || grep '^%Error' "$work/renamed_port/build.log" | grep -v 'area_bench_checks.sv\|Exiting due to' | grep -q .; then
     fail "renamed_port: fails to build for another reason (see $work/renamed_port/build.log)"
 else
     echo "area_bench: renamed_port fails to build as it must: $(grep -m1 'Signal definition not found' "$work/renamed_port/build.log")"
 fi
 
 # a bound module that is renamed fails every run from cycle 0
-copy renamed_module csi_residual.sv "module csi_residual (" "module csi_residual_slice ("
-sed -i "s/^    csi_residual u_residual (/    csi_residual_slice u_residual (/" "$work/renamed_module/rtl/kangaroo_csi.sv"
+copy renamed_module
+edit renamed_module csi_residual.sv "module csi_residual #(" "module csi_residual_slice #("
+edit renamed_module kangaroo_csi.sv "    csi_residual #(" "    csi_residual_slice #("
 expect_failure renamed_module "the requester checks are bound to only part of the design" +case=edges
 
 if [ $status -eq 0 ]; then
