@@ -109,8 +109,8 @@ GROUPS = [
           [r"reg:^g_lane\[{index}\]\.u_lane\.bank_line\[3\]\$"], ""),
     Group("lane_doppler", "lane", "csi_lane",
           r"^g_lane\[(?P<index>\d)\]\.u_lane\.doppler\[",
-          "return_valid (return_line[7]), within the lane's enable",
-          [r"reg:^g_lane\[{index}\]\.u_lane\.return_line\[7\]\$"], ""),
+          "return_valid (return_line[READ_LATENCY]), within the lane's enable",
+          [r"reg:^g_lane\[{index}\]\.u_lane\.return_line\[{read_latency}\]\$"], ""),
     Group("lane_words", "lane", "csi_lane",
           r"^g_lane\[(?P<index>\d)\]\.u_lane\.(inter_wdata|inter_addr|even_result)\[",
           "word_done, read_now or half_done, within the lane's enable",
@@ -595,6 +595,10 @@ def members_of(groups, registers, pipe_widths):
 
 def expand_strobe(strobe, index, pipe_stages, pipe_widths):
     strobe = strobe.replace("{index}", index)
+    # A lane's read returns two intermediate-pipe crossings and three
+    # cycles after its request (csi_lane's READ_LATENCY).
+    if "{read_latency}" in strobe:
+        strobe = strobe.replace("{read_latency}", str(2 * pipe_stages.get("inter_request", 0) + 3))
     for pipe in re.findall(r"\{last:(\w+)\}", strobe):
         if not pipe_stages.get(pipe):
             raise InputError(f"strobe {strobe}: u_{pipe}_pipe has no register")
