@@ -5,9 +5,9 @@ Build notes
 kangaroo-csi builds from its own checkout with the installed tools. Release
 1.0 is built by the project's make rules in the checkout's build folder. The
 release 1.1 ECO edits that layout, and release 1.2 keeps release 1.1's
-layout and corrects its hand-off. Releases 2.0 and 3.0 are built by the same
-make rules and flow scripts in copies of the project, with their patches
-applied to the RTL, bench and constraints.
+layout and corrects its hand-off. Releases 2.0, 3.0 and 4.0 are built by
+the same make rules and flow scripts in copies of the project, with their
+patches applied to the RTL, bench, constraints and flow settings.
 
 Requirements
 ============
@@ -65,9 +65,13 @@ Each layout has its own sign-off configuration.
      - ``make g1200-layout``
      - ``build/g1200/tree/build/flow/eco/kangaroo_csi.def``
      - ``signoff/kangaroo_csi_1200.toml`` (``kangaroo_csi-1200``)
+   * - 4.0
+     - ``make area-layout``
+     - ``build/area/tree/build/flow/eco/kangaroo_csi.def``
+     - ``signoff/kangaroo_csi_area.toml`` (``kangaroo_csi-area``)
 
 ``signoff run`` on a configuration, from the project's root, signs that
-release off. The configurations of 2.0 and 3.0 name their copy's sources
+release off. The configurations of 2.0, 3.0 and 4.0 name their copy's sources
 through the variables ``tree`` and ``layout``, whose defaults are the copy
 and the folder of its final layout.
 
@@ -124,12 +128,29 @@ files whose content changed and removes those that are gone, leaving
      - ``build/g1200/tree``
      - ``eco``, ``lp``, ``g1200``
      - ``make g1200-tree``
+   * - 4.0
+     - ``build/area/tree``
+     - ``eco``, ``lp``, ``area``
+     - ``make area-tree``
 
 The release 1.1 copy is synthesized for the sign-off's equivalence check,
 and its ECO edits the release 1.0 routed database in a build folder of its
-own (``build/eco/layout``). The copies of 2.0 and 3.0 run the whole flow,
-and their flow repairs hold at FF to 12 ps, the target of the release 1.1
-ECO.
+own (``build/eco/layout``). The copies of 2.0, 3.0 and 4.0 run the whole
+flow, and their flow repairs hold at FF to 12 ps, the target of the release
+1.1 ECO.
+
+Release 4.0's flow settings (``area/flow.patch``) synthesize at high effort
+on the same 780 ps target, set its own outline and leave out release 1.1's
+chain reference, so its chain banks and trunk taps are placed on its own
+edges. The outline is derived from the copy's synthesized netlist by
+``scripts/area/outline.py`` (specification, section "Outline of release
+4.0"). ``make area-outline`` synthesizes the copy and fails unless the
+outline in its flow settings is the one that the script derives, and
+``make area-place`` and ``make area-layout`` run only after it. A change
+that moves the netlist's area out of the utilization band therefore stops
+the build until the patch carries the new outline. The own checks of 4.0
+take the RTL from the copy's own list of sources, since the area patches
+may add modules.
 
 Make targets
 ============
@@ -181,6 +202,19 @@ Make targets
        placement, its layout, its views at 833 ps (``handoff/``) and at
        1.0 GHz (``handoff_1000/``), the own checks with the comparisons
        against release 2.0 and the gate-level reset case at 833 ps
+   * - ``make area-tree``, ``make area-outline``, ``make area-place``,
+       ``make area-layout``, ``make area-views``, ``make area-checks``,
+       ``make area-gate-reset``
+     - release 4.0 in ``build/area/tree``: the copy, its synthesis with the
+       outline check, its flow through placement, its layout, its views,
+       the own checks of one layout with the abutment of 4.0 beside 4.0,
+       hold in context and the models' reset arc, and the gate-level reset
+       case on its netlist at 1.0 GHz
+   * - ``make area-units``
+     - synthesis with every module kept at 780 ps and the table of area,
+       registers by purpose and multipliers by unit in
+       ``build/area/units/``, of release 2.0 with
+       ``AREA_UNITS_TREE=build/lp/tree``
    * - ``make own-checks``
      - for releases 1.0 and 1.1 SLVT share, clock figures, memory-pin slack,
        IR feed points, scan shift and four-state reset; then abutment, hold
@@ -188,17 +222,18 @@ Make targets
        checks' own tests
    * - ``make picture``, ``make picture-final``, ``make picture-layout``
      - placed and routed layout pictures, and the committed pictures of
-       releases 2.0 and 3.0
-   * - ``make ci``, ``make lp-ci``, ``make g1200-ci``
-     - the test command and its parts for releases 2.0 and 3.0 (section
-       "Continuous integration")
+       releases 2.0, 3.0 and 4.0
+   * - ``make ci``, ``make lp-ci``, ``make g1200-ci``, ``make area-ci``
+     - the test command and its parts for releases 2.0, 3.0 and 4.0
+       (section "Continuous integration")
    * - ``make signoff``
      - every release rebuilt and signed off (section "Sign-off")
 
 ``make picture-layout`` draws ``doc/images/layout.png`` from the release
-2.0 layout and ``doc/images/layout_1200.png`` from the release 3.0 layout
-with ``scripts/picture_layout.py``: the memories, the density of the placed
-cells, the pins, the clock trunk and the M8 and M9 straps. Both pictures
+2.0 layout, ``doc/images/layout_1200.png`` from the release 3.0 layout and
+``doc/images/layout_area.png`` from the release 4.0 layout with
+``scripts/picture_layout.py``: the memories, the density of the placed
+cells, the pins, the clock trunk and the M8 and M9 straps. The pictures
 are generated files and are committed.
 
 Continuous integration
@@ -218,17 +253,23 @@ which runs these steps in order:
 * the equivalence proof of the placed netlist
 * the sign-off command's early checks on the placed DEF
 
-It then runs two makes side by side. ``make lp-ci`` runs, for release 2.0,
-both benches on its RTL with their coverage, the proofs of its gates
+It then runs three makes side by side. ``make lp-ci`` runs, for release
+2.0, both benches on its RTL with their coverage, the proofs of its gates
 against release 1.1, its flow through placement with the same checks, the
 proof of its placed netlist and the early checks. ``make g1200-ci`` runs
 the same for release 3.0, after the check of its limits against the
 release limits and of its RTL against 2.0's. It takes that RTL from a 2.0
-copy of its own, so that it can run beside ``lp-ci``. Each takes ``CI_THREADS`` threads (6), and their
-logs, ``build/ci_lp.log`` and ``build/ci_g1200.log``, are printed at the
-end.
+copy of its own, so that it can run beside ``lp-ci``. ``make area-ci``
+runs, for release 4.0, the check of its limits against the release limits
+(they may differ in the die-area goal alone), the outline script's own
+tests, both benches on its RTL with their coverage, its synthesis with the
+outline check and its flow through placement with the same checks, the
+proof of its placed netlist and the early checks. The proofs of its
+changed modules against release 2.0 are not part of it yet, because their
+runner is not in the project. Each part takes ``CI_THREADS`` threads (5), and their logs, ``build/ci_lp.log``,
+``build/ci_g1200.log`` and ``build/ci_area.log``, are printed at the end.
 
-The two parts run as separate makes and not under ``make -j``, because the
+The parts run as separate makes and not under ``make -j``, because the
 flow's own makefile then ran its floorplan stages in parallel, and both
 parts failed at commit 556d16e (fixed in commit 998a1d5). CI passed on a
 fresh clone of commit fdbd28a with an empty ``HOME`` in 1,229 s (run r39).
@@ -237,13 +278,19 @@ Sign-off
 ========
 
 ``make signoff`` rebuilds everything from a clean checkout: release 1.0 to
-GDS, the release 1.1 ECO on it, releases 2.0 and 3.0 in their copies and
-the hand-off views of 1.2, 2.0 and 3.0 (3.0's at 833 ps and at 1.0 GHz).
-It then runs three lanes side by side:
+GDS, the release 1.1 ECO on it, releases 2.0, 3.0 and 4.0 in their copies
+and the hand-off views of 1.2, 2.0, 3.0 and 4.0 (3.0's at 833 ps and at
+1.0 GHz). It then signs off the five configurations and runs the own
+checks in three lanes side by side:
 
-* the sign-off of release 1.0, then of release 1.1
+* the sign-off of release 1.0, then of release 1.1, then of release 4.0
 * the sign-off of release 3.0, then of release 2.0
-* the own checks (``own-checks``, ``lp-checks``, ``g1200-checks``)
+* the own checks (``own-checks``, ``lp-checks``, ``g1200-checks``,
+  ``area-checks``)
+
+Two sign-offs side by side took up to 37.0 GB of the machine's 47 GB (run
+r39), so release 4.0 follows 1.1 in the first lane rather than starting a
+third sign-off beside them.
 
 ``SIGNOFF_JOBS`` sets the parallel checks of each sign-off (3), and
 ``SIGNOFF_ARGS=--release`` adds the release bars. Every part runs even

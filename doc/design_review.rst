@@ -17,9 +17,11 @@ table; release 1.2 fixes them without changing the layout. The plan of the
 low-power release 2.0 was read before its RTL, which gave the cases P1 to
 P5 in the fifth table. Release 2.0 was read as a hand-off, which gave the
 cases K1 and K2, and the plan of the 1.2 GHz grade, release 3.0, was read
-before its first run, which gave S1 to S4; both are in the sixth table. A
-test or run is named only if it
-exists in this repository and passes; the others are listed as open.
+before its first run, which gave S1 to S4; both are in the sixth table.
+Release 3.0 was read as a hand-off, which gave L1, and the plan of the
+area-recovered release 4.0 was read before its RTL, which gave A1 to A5;
+both are in the seventh table. A test or run is named only if it exists in
+this repository and passes; the others are listed as open.
 
 Model tests are in ``model/test_model.py`` and run with pytest. Bench runs
 are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
@@ -488,3 +490,74 @@ are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
        budget; the sign-off modes are unchanged.
      - no ``scan_en`` class in the flow's timing of 3.0 (run r36); shift
        mode at 10 ns in sign-off (run r37)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The README had grown to 446 lines of two releases' narratives, build
+       notes and a make-target table, so an integrator read past them to
+       find the hand-off's figures.
+     - low
+     - The README keeps the design, one picture, the status, one table per
+       handed-over release, the test command and pointers; narratives go to
+       the release notes and build details to the build notes.
+     - the README of release 4.0 (124 lines before its 4.0 table)
+   * - A1
+     - With whole 10.72 um pitches the core moves by about 5% a step, so
+       a 13% recovery has no outline inside the 1.9% utilization band.
+     - high
+     - The pitch may be any whole number of 0.08 um tracks from 132 to 136,
+       so the width moves in steps of about 3 um, and the outline is the
+       smallest 4:1 die whose core holds the netlist in the band. Some
+       netlist sizes still have none, since the core gains 2.16 um every
+       third step (specification, section "Outline of release 4.0").
+     - ``tests/area_outline``; the floorplan check of 4.0 at 53.31% on a
+       388.8 x 97.2 um die of 36 pitches of 10.8 um, and the join check of
+       two 4.0 instances with the straps continuing (run r42)
+   * - A2
+     - The hold-feedback and unused-word levers remove almost nothing as
+       first written.
+     - medium
+     - Levers measured before any change and taken in order of gain: shared
+       residual products, the working vector in dead intermediate-memory
+       words, pipeline stages, synthesis at high effort. Hold feedback
+       (164 um2 measured) was left out, since its proof from reset ended
+       without an answer.
+     - the unit baseline and lever estimates (run r40), each lever's
+       measured gain (run r41 and the specification's section "Area
+       recovery"); the group proof of the shared products holds at N = 2
+       and refutes a wrong copy, and is open at N = 4 and 8
+   * - A3
+     - The target took a core 2.16 um lower than the row rule gives.
+     - medium
+     - The core top is the highest row of index 4 modulo 8 that leaves two
+       rows for the report pins, in the outline script and the floorplan
+       check.
+     - the floorplan check of 4.0: core top on row 356 (run r42)
+   * - A4
+     - "Placed timing shows it unneeded" would let the east chain bank go,
+       so the chain would forward in one cycle.
+     - medium
+     - The chain banks are no candidates; only the ``csi_pipe`` stages and
+       the ingest copy are.
+     - the locked bench's chain checks on 4.0's RTL and netlists (sign-off
+       ``bench`` and ``gatesim``, run r43); stage timing of the new outline
+       (run r42)
+   * - A5
+     - Built through 2.0's flow patch, 4.0 would keep the chain reference,
+       whose east flops and trunk tap lie outside the new die; and the shift
+       mode was given the 1 ns period.
+     - low
+     - Release 4.0 is built without the chain reference, with the chain
+       banks and taps on its own edges; the targets read 1.0 GHz functional
+       and 100 MHz shift.
+     - the clock check of 4.0 (chain port registers within 8.5, 5.7 and
+       4.5 ps of the mean at SS, TT and FF, run r42) and shift-mode
+       sign-off (run r43)

@@ -13,9 +13,10 @@ Hand-off views
 
 ``make views`` writes the views of release 1.1 and 1.2, from the ECO's
 final layout and constraints, into ``build/views/handoff/``. Release 2.0,
-the 1.0 GHz hand-off, and release 3.0, the 1.2 GHz grade, have the same
-files (sections "Release 2.0 beside release 1.x" and "Release 3.0, the
-1.2 GHz grade"):
+the 1.0 GHz hand-off, release 3.0, the 1.2 GHz grade, and release 4.0, the
+area-recovered derivative, have the same files (sections "Release 2.0
+beside release 1.x", "Release 3.0, the 1.2 GHz grade" and "Release 4.0, the
+area-recovered derivative"):
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +391,194 @@ asynchronously.
 Power rises with the clock: the memories are assumed at 3.6 and 2.4 mW per
 instance at 1.2 GHz (estimates), and release 3.0's logic power at the
 workload is given in the release notes.
+
+Release 4.0, the area-recovered derivative
+==========================================
+
+Release 4.0 is release 2.0 with its area recovered, for new arrays. Its
+function is bit-exact with release 2.0's at every port, at 1.0 GHz in the
+functional mode and 100 MHz in shift, and it keeps 2.0's ports, pin sides
+and layers, memories, modes, clock structure and reset behaviour
+(specification, section "Release 4.0"). Its outline is smaller, so its
+height, its pin offsets and its strap pitch differ from those of every
+earlier release. An array of 4.0 is therefore all 4.0. A 4.0 abuts only
+another 4.0 and cannot take the place of a 1.x, 2.0 or 3.0 instance.
+Figures in this section come from the first 4.0 layout and its own checks
+(run r42) unless a run is given. Its sign-off is run r43.
+
+``make area-views`` writes the views of release 4.0 into
+``build/area/tree/build/views/handoff/``, with the file names and contents
+of section "Hand-off views": the LEF, the Liberty models at SS, TT and FF,
+the netlist, the SPEF per corner, the GDS and an SDC for each mode and
+corner. The final DEF, GDS, netlist and SPEF are in
+``build/area/tree/build/flow/eco/``. Each instance is timed with the 4.0
+views, and no figure of the 2.0 views applies to it.
+
+Outline and straps:
+
+* The macro is 388.8 x 97.2 um, exactly 4:1 (37,791 um2, 13.5% below
+  release 2.0). It is placed R0, as the other releases are, and four
+  instances take 1,555.2 x 97.2 um.
+* M8 and M9 carry VDD and VSS only, in 1.6 um straps at a pitch of
+  10.8 um, 36 pitches across the die. The M9 straps run north-south, with
+  the first VSS strap centred 2.7 um and the first VDD strap 8.1 um in
+  from the west edge, as the join check reads them from the LEF. The M8
+  straps run east-west to both short edges, nine for each supply, VDD
+  centred at 95.04 um and VSS at 89.64 um and every 10.8 um below.
+
+The pins keep release 2.0's edges and layers, and each chain output has the
+layer, offset and width of its input. Their offsets are 4.0's own. The
+table below is written by ``scripts/views/pin_table.py`` from the 4.0 LEF
+(``python3 scripts/views/pin_table.py build/area/tree/build/views/handoff/kangaroo_csi.lef``),
+which fails where a port group, a bit of it or a supply pin is missing,
+where a pin is not on its edge, or where a chain output does not match its
+input. Offsets are of the pin centres, from the south end of the west and
+east edges and from the west end of the south and north edges.
+
+.. list-table:: Signal pins of the 388.8 x 97.2 um abstract, offsets of the pin centres in um
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Offset
+   * - ``chain_in_data``, ``chain_out_data``
+     - west, east
+     - M4 (even bits), M6 (odd bits)
+     - 2.988 (bit 0) to 43.728 (bit 63)
+   * - ``chain_in_valid``, ``chain_out_valid``
+     - west, east
+     - M4
+     - 44.364
+   * - ``chain_in_last``, ``chain_out_last``
+     - west, east
+     - M6
+     - 45.008
+   * - ``chain_in_tag``, ``chain_out_tag``
+     - west, east
+     - M4 (even bits), M6 (odd bits)
+     - 45.660 (bit 0) to 47.632 (bit 3)
+   * - ``rpt_tdata``
+     - north
+     - M5
+     - 186.252 (bit 0) to 201.132 (bit 31)
+   * - ``rpt_tvalid``
+     - north
+     - M5
+     - 201.612
+   * - ``rpt_tlast``
+     - north
+     - M5
+     - 202.092
+   * - ``rpt_tready``
+     - north
+     - M5
+     - 202.572
+   * - ``clk``
+     - south
+     - M5
+     - 194.412
+   * - ``rst_n``
+     - south
+     - M5
+     - 191.532
+   * - ``instance_id``
+     - south
+     - M5
+     - 190.572 (bit 0) to 189.612 (bit 1)
+   * - ``test_mode``
+     - south
+     - M5
+     - 192.492
+   * - ``scan_en``
+     - south
+     - M5
+     - 193.452
+   * - ``scan_in``
+     - south
+     - M5
+     - 188.652 (bit 0) to 181.932 (bit 7)
+   * - ``scan_out``
+     - south
+     - M5
+     - 195.372 (bit 0) to 202.092 (bit 7)
+
+Abutment. The join check finds the 70 chain pins of two 4.0 instances
+meeting and the M8 and M9 straps continuing across the join at 10.8 um.
+The 70 chain paths across the join meet setup and hold at every corner,
+and the models agree with flat timing within 0.7 ps:
+
+.. list-table:: Chain paths across the join of 4.0 beside 4.0 (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack, model (flat)
+     - Hold slack, model (flat)
+   * - SS
+     - 575.6 (576.2)
+     - 217.1 (217.1)
+   * - TT
+     - 710.6 (711.1)
+     - 136.6 (136.6)
+   * - FF
+     - 782.0 (782.3)
+     - 92.2 (92.2)
+
+The neighbour costs at most 0.05 ps of register hold in either mode, and
+the worst register hold in context is +17.21 ps at FF. The hand-off SDCs
+match the budgets in flat timing within 0.03 ps in both modes at every
+corner.
+
+Clock. The chain banks and trunk taps of 4.0 are placed on its own edges,
+so its clock is not compared with 2.0's. Its chain port registers lie
+within 8.5, 5.7 and 4.5 ps of the mean at SS, TT and FF, inside the 30 ps
+that lets abutted instances share ``clk`` without a skew budget, and every
+sink has one clock-gate level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean register arrival (ps)
+     - Clock tree arcs in the model, min to max (ps)
+     - Insertion over every sink / skew (ps)
+   * - SS
+     - 252.7
+     - 231.7 to 282.3
+     - 306.8 / 40.3
+   * - TT
+     - 190.8
+     - 176.1 to 214.5
+     - 231.7 / 31.7
+   * - FF
+     - 156.9
+     - 144.3 to 177.1
+     - 190.5 / 27.5
+
+The mean register arrival is taken over the 16,124 registers as in section
+"Clock", and the clock check's mean with the SDC's driver is 261.7, 196.5
+and 160.9 ps. The arcs are the rising ones at a sharp edge, read from the
+4.0 models of run r42. The hand-off SDCs move the block budgets of section
+"Port budgets" by 4.0's arrival instead of 258.1, 194.6 and 159.7 ps, so
+at SS the chain inputs read 602.7 / 252.7 ps and the report outputs
+197.3 / -252.7 ps.
+
+Reset at 1.0 GHz. The promise and its condition are those of section
+"Reset", restated on the 4.0 layout. The register that drives ``rst_n``
+must have its clock-to-output and wire to the pin within the mean register
+arrival A, which is 252.7, 190.8 and 156.9 ps at SS, TT and FF. The 4.0
+hand-off SDCs write the bound to ``rpt_tvalid`` as 970 ps less A, which
+leaves ``520 - A`` for the arc after the packer's 450 ps: 267.3, 329.2 and
+363.1 ps. The arc from ``rst_n`` to ``rpt_tvalid`` is 151.0, 106.9 and
+83.0 ps rising and 144.9, 104.6 and 82.0 ps falling in the models, and at
+most 151.2, 107.0 and 83.1 ps in flat timing. The gate-level case
+(``make area-gate-reset``, SDF at SS and FF) keeps the promise at 4 of 4
+clocked points at each corner, with 128.7 ps to spare at SS where the
+driver takes the whole of A, and 9 of 9 late asynchronous falls land in the
+predicted window. A packer whose ``rst_n`` comes from anywhere else must
+take ARESETn low asynchronously.
+
+Scan has 8 chains as before, of 2,015 and 2,016 flops (16,124 in all). The
+IR analysis feeds 138 points on the 4.0 M9 straps from the same assumed
+bump array, and the figures that section "Estimates" lists are estimates
+for 4.0 too.

@@ -408,6 +408,12 @@ is at most ``49,152/N + 8 x (3,072/N + 512)`` cycles, which is 22,528 for the
 built N = 4. With a full packet always waiting and ``rpt_tready`` at 1, reports
 follow each other at most 24,000 cycles apart at N = 4.
 
+These are bounds, and the exact cycles differ between releases, so a
+testbench written from this note holds a release to the bounds alone. On
+the locked bench's workload at N = 4, release 2.0 reports every 18,483
+cycles with a latency of 18,340, and release 4.0 every 18,693 cycles with a
+latency of 18,460 (specification, section "Schedule of release 4.0").
+
 Requests that meet
 ==================
 
@@ -534,3 +540,6 @@ must take at most 200 ps at every corner, and the arc from ``rst_n`` to
 keeps the 1.0 GHz condition above, like the instances beside it. The
 specification derives the condition in its section "Reset promise at
 1.2 GHz".
+
+Release 4.0 makes the 1.0 GHz promise above with the same condition,
+against its own mean clock arrival, which the integration notes give.

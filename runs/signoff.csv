@@ -32,6 +32,23 @@ kangaroo_csi-1200,setup_slack_ns,0.018756
 kangaroo_csi-1200,synth_cells,104467
 kangaroo_csi-1200,timed_endpoints,100791
 kangaroo_csi-1200,wire_length_um,708827
+kangaroo_csi-area,bench_cycles,75297
+kangaroo_csi-area,bench_latency_cycles,18460
+kangaroo_csi-area,bench_report_cycles,18693
+kangaroo_csi-area,cell_area_um2,14577.3
+kangaroo_csi-area,core_area_um2,36955.1
+kangaroo_csi-area,die_area_um2,37791.4
+kangaroo_csi-area,excepted_endpoints,7
+kangaroo_csi-area,exceptions,6
+kangaroo_csi-area,hold_slack_ns,0.016894
+kangaroo_csi-area,logic_power_mw,23.1501
+kangaroo_csi-area,max_delays_ns,1.47
+kangaroo_csi-area,period_ns,1
+kangaroo_csi-area,power_mw,51.1609
+kangaroo_csi-area,setup_slack_ns,0.03649
+kangaroo_csi-area,synth_cells,86064
+kangaroo_csi-area,timed_endpoints,82709
+kangaroo_csi-area,wire_length_um,588833
 kangaroo_csi-eco,bench_cycles,74685
 kangaroo_csi-eco,bench_latency_cycles,18340
 kangaroo_csi-eco,bench_report_cycles,18483
