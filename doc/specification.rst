@@ -737,6 +737,44 @@ the 385.92 um die and under it on the 388.8 um die, and the script then
 fails and names the outlines on either side. The 4.0 netlist is not one of
 them, at 19,702.34 um2.
 
+Reset promise of release 4.0
+----------------------------
+
+Release 4.0 makes the 1.0 GHz promise of "Reset promise at the report
+port" with the same condition and the same ``set_max_delay 970`` bound,
+against its own mean clock arrival ``A``. On the routed layout of run r42
+the arc keeps more than 120 ps at every corner:
+
+.. list-table:: The falling arc against ``520 - A`` in the block's timing of release 4.0 (run r42)
+   :header-rows: 1
+
+   * - Corner
+     - ``A`` at the reference register (ps)
+     - Bound ``520 - A`` (ps)
+     - Arc (ps)
+     - Slack (ps)
+   * - SS
+     - 252.7
+     - 267.3
+     - 145.0
+     - 122.3
+   * - TT
+     - 190.8
+     - 329.2
+     - 104.6
+     - 224.6
+   * - FF
+     - 156.9
+     - 363.1
+     - 82.0
+     - 281.1
+
+The models' arcs agree with flat timing within 0.2 ps, and sign-off reads
++88.9 ps of slack on the bound at SS, with its uncertainty and 5% OCV
+(run r43). The gate-level case of run r42 keeps the promise at every
+clocked point at SS and FF, with 128.7 ps to spare at SS where the driver
+takes the whole of ``A``, and fails on a copy without the gate.
+
 Parameters
 ==========
 
