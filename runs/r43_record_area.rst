@@ -69,17 +69,18 @@ to 20,000 random cycles are mostly the shared multiplier's stage-1
 registers in the lanes (``g_shared_multiply.s1_high``), which synthesis at
 high effort built from a different split of the products.
 
-Mutant survivors. The draw differs from 2.0's, since the RTL differs:
-9 (``u_select.iteration[1]`` inverted), 20 (``u_mgs.cur_iter`` start term
-inverted), 30 (``u_control.older`` term stuck at 1) and 31 (bit 0 of the
-saturated value of ``u_mgs.r_store`` inverted), and in control 93
-(``u_mgs.level_load``, ``step == step_last`` stuck at 0) and 110
-(``u_mgs.solve_last``, ``state == ST_IDLE`` stuck at 1). 9, 20 and 30 are
-survivors of 2.0 too. 31 changes only the value that ``R`` saturates to,
-which the specification's bound in "Atom generation and MGS" puts out of
-reach (no partial sum of ``R`` exceeds 1.42 x 2^30, so ``R`` stays under
-23,300). 93 and 110 are new, in the back-substitution's sequencing; no test
-kills them yet.
+Mutant survivors. The draw numbers differ from 2.0's, since the RTL
+differs: 9 (``u_select.iteration[1]`` inverted), 20 (``u_mgs.cur_iter``
+start term inverted), 30 (``u_control.older`` term stuck at 1) and 31
+(bit 0 of the saturated value of ``u_mgs.r_store`` inverted), and in
+control 93 (``u_mgs.level_load``, ``step == step_last`` stuck at 0) and 110
+(``u_mgs.solve_last``, ``state == ST_IDLE`` stuck at 1). The same changes
+survived on 2.0 as 9, 20, 29, 30 and 109; only 93 is new. 2.0's 91 (lane 2's
+Doppler load) was set aside by rule this time. 31 changes only the value that
+``R`` saturates to, which the specification's bound in "Atom generation and
+MGS" puts out of reach (no partial sum of ``R`` exceeds 1.42 x 2^30, so
+``R`` stays under 23,300). With the locked bench alone, which binds at a
+release, 26 of 30 and 17 of 20 are caught.
 
 .. list-table:: Logic power by unit at the workload, TT, mW (``scripts/power/breakdown.py``)
    :header-rows: 1
