@@ -396,6 +396,55 @@ report. A dash stands where a run measured nothing of that kind.
      - -
      - 20,447 (synthesis)
      - `r41_area_pipes.rst`_
+   * - r42
+     - first release 4.0 layout at 388.8 x 97.2 um, routed, filled, ECO;
+       own checks of 4.0
+     - +23.2 (flow's timing)
+     - 0
+     - +17.2 (FF, flow's timing)
+     - 1 edge
+     - 0
+     - 20,939
+     - `r42_area_first_layout.rst`_
+   * - r43
+     - whole sign-off of release 4.0 with ``--record``; SIGNOFF PASS
+     - +36.5
+     - 0
+     - +16.9 (FF)
+     - as r42
+     - 0
+     - 20,939
+     - `r43_record_area.rst`_
+   * - r45
+     - release 4.0 residual products on the lanes: area by unit, bench,
+       proofs at N = 2 and 4 (no layout)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 19,764 (synthesis)
+     - `r45_area_share.rst`_
+   * - r46
+     - release 4.0 working vector in the intermediate memory: area by unit,
+       schedule, bench (no layout)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 20,417 (synthesis)
+     - `r46_area_storage.rst`_
+   * - r47
+     - release 4.0 synthesized at high and medium effort; outline at high
+       effort only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 18,377 (synthesis, high)
+     - `r47_area_effort.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -421,11 +470,11 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r22_views_1v2.rst: r22_views_1v2.rst
 .. _r23_record_eco.rst: r23_record_eco.rst
 .. _r24_release_eco.rst: r24_release_eco.rst
+.. _r25_clean_signoff.rst: r25_clean_signoff.rst
 .. _r26_power_baseline.rst: r26_power_baseline.rst
 .. _r27_lp_rtl.rst: r27_lp_rtl.rst
 .. _r28_lp_first_layout.rst: r28_lp_first_layout.rst
 .. _r29_lp_chain_reference.rst: r29_lp_chain_reference.rst
-.. _r25_clean_signoff.rst: r25_clean_signoff.rst
 .. _r30_record_lp.rst: r30_record_lp.rst
 .. _r31_release_lp.rst: r31_release_lp.rst
 .. _r32_gate_reset_2v0.rst: r32_gate_reset_2v0.rst
@@ -438,3 +487,8 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r39_clean_signoff.rst: r39_clean_signoff.rst
 .. _r40_area_baseline.rst: r40_area_baseline.rst
 .. _r41_area_pipes.rst: r41_area_pipes.rst
+.. _r42_area_first_layout.rst: r42_area_first_layout.rst
+.. _r43_record_area.rst: r43_record_area.rst
+.. _r45_area_share.rst: r45_area_share.rst
+.. _r46_area_storage.rst: r46_area_storage.rst
+.. _r47_area_effort.rst: r47_area_effort.rst
