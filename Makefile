@@ -298,13 +298,14 @@ area-ci: $(MACRO_VIEWS) area-tree
 	tests/area_outline/run.sh
 	signoff run signoff/$(DESIGN)_area.toml $(AREA_SIGNOFF_VARS) --only lock,design,bench,coverage --out build/signoff/ci_area_function
 	tests/area_bench/run.sh $(AREA_TREE)/rtl $(AREA_WORK)/bench_test
+	tests/area_formal/run.sh
 	$(MAKE) --no-print-directory area-place THREADS=$(THREADS)
 	$(MAKE) -C $(AREA_TREE) --no-print-directory equivalence THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN)_area.toml $(AREA_SIGNOFF_VARS) --early $(AREA_TREE)/build/flow/def/3_5_place_dp.def \
 		--out build/signoff/ci_area_early
 
-# The own checks of release 2.0 on release 4.0, and the abutment of 4.0
-# beside 4.0. An array is all 4.0, so nothing is compared with 2.0: neither
+# The own checks of release 2.0 on release 4.0, the abutment of 4.0 beside
+# 4.0, and the proofs of the shared products at N = 4 and 8. An array is all 4.0, so nothing is compared with 2.0: neither
 # the abstract nor the chain banks' clock, which the 30 ps rule bounds.
 area-checks: $(MACRO_VIEWS) area-views
 	status=0; \
@@ -312,6 +313,8 @@ area-checks: $(MACRO_VIEWS) area-views
 		SDC=$(AREA_SDC_DIR)/$(DESIGN)_func.sdc CHECKS=$(AREA_WORK)/checks CHECK_RTL="$(AREA_RTL_FILES)" || status=1; \
 	$(MAKE) -C $(AREA_TREE) --no-print-directory abutment context-hold reset-arc $(AREA_VIEWS_ARGS) || status=1; \
 	$(area_gate_reset) || status=1; \
+	tests/area_formal/run.sh || status=1; \
+	tests/area_formal/group_n8.sh || status=1; \
 	exit $$status
 
 # The gate-level reset case on the release 4.0 netlist at 1.0 GHz.

@@ -531,9 +531,9 @@ are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
        (164 um2 measured) was left out, since its proof from reset ended
        without an answer.
      - the unit baseline and lever estimates (run r40), each lever's
-       measured gain (run r41 and the specification's section "Area
-       recovery"); the group proof of the shared products holds at N = 2
-       and refutes a wrong copy, and is open at N = 4 and 8
+       measured gain (runs r41, r45, r46 and r47); the group proofs of the
+       shared products from reset at N = 2, 4 and 8 with wrong copies
+       refuted (``tests/area_formal``, run r45)
    * - A3
      - The target took a core 2.16 um lower than the row rule gives.
      - medium

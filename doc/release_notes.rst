@@ -2,12 +2,439 @@
 Release notes
 =============
 
-Every release below is the same CSI engine at N = 4 on a 418.08 x 104.52 um
-outline. Release 2.0 is the 1.0 GHz hand-off and release 3.0 its 1.2 GHz
-speed grade. The README gives their targets and results (section
-"Status"), and each section here gives what changed, the views, the further
-checks and the known limitations. The build notes say how each release is
-built and signed off.
+Every release below is the same CSI engine at N = 4. Releases 1.0 to 3.0
+are on a 418.08 x 104.52 um outline and release 4.0 on a 388.8 x 97.2 um
+one. Release 2.0 is the 1.0 GHz hand-off, release 3.0 its 1.2 GHz speed
+grade and release 4.0 its area-recovered derivative for new arrays. The
+README gives their targets and results (section "Status"), and each section
+here gives what changed, the views, the further checks and the known
+limitations. The build notes say how each release is built and signed
+off.
+
+Release 4.0
+===========
+
+Release 4.0 is the area-recovered derivative of release 2.0 for new arrays.
+It keeps 2.0's function, bit-exact at every port, at 1.0 GHz in the
+functional mode and 100 MHz in shift, with N = 4 and 2.0's ten memories,
+ports, pin sides and layers, modes, clock structure and reset behaviour, on
+a 388.8 x 97.2 um die (37,791 um2, 13.5% below 2.0's). Its height, pin
+offsets and strap pitch are its own, so an array of 4.0 is all 4.0, and a
+4.0 takes the place of no 1.x, 2.0 or 3.0 instance (integration notes,
+section "Release 4.0, the area-recovered derivative"). Its patches are in
+``area/`` and apply after those of ``eco/`` and ``lp/``.
+
+* Three RTL changes recover the area (specification, section "Area
+  recovery"). The distance stages are cut to what 2.0's routed timing needs
+  (run r41). Each residual slice's complex products run on its antenna's
+  lane multiplier, widened to 16 x 16, which is idle in every update slot.
+  The working vector of ``csi_mgs`` moves into words 0 to 15 of the
+  intermediate memory, whose port the lanes leave free in the update and
+  report states. Synthesis runs at high effort at the same 780 ps target.
+  Standard cells at the floorplan fell from 16,219.35 to 13,362.12 um2
+  (17.6%) and registers from 19,744 to 16,124 (run r42).
+* The outline is derived from the synthesized netlist by the rule of the
+  specification's section "Outline of release 4.0": the smallest 4:1 die
+  of whole strap pitches whose core starts at 53.0 +- 0.5%. That is 36
+  pitches of 10.8 um at 53.31%, 1,609 um2 under the goal of 39,400 um2
+  (run r42).
+* The limits are the release limits with the die-area goal alone at most
+  39,400 um2 (``signoff/kangaroo_csi_area.limits.toml``, checked by
+  ``tests/limits_area``). ``kangaroo_csi-area`` signed off whole with
+  ``--record`` (SIGNOFF PASS, 28 checks, run r43), with +36.5 ps of setup,
+  +16.9 ps of hold and 23.15 mW of logic power at the workload, under
+  2.0's 23.45 mW.
+* Release 4.0's run with the release bars is run r44, ``make signoff``
+  from a clean checkout.
+* The pipes take 41 cycles off a report at N = 4, the working vector adds
+  ``17 + 18 j`` cycles to each update slot and up to 43 to
+  back-substitution and co-phasing, and the shared products move no cycle
+  at any port. The locked bench reads a report interval of 18,693 cycles
+  and a latency of 18,460 (run r43). The residual loop keeps its 7 cycles,
+  the running maximum its one cycle and the chain its two.
+* Release 4.0 is built without release 1.1's chain reference. Its chain
+  banks and trunk taps are placed on its own edges, and their clock is held
+  to the 30 ps rule of every layout, not to 2.0's arrival (run r42). The
+  reset promise at the report port is derived again on the 4.0 layout
+  (specification, section "Reset promise of release 4.0").
+* A testbench of its own (``area/bench``) runs beside the locked and choice
+  benches. It binds checks to the memories and to every unit that shares a
+  memory port, counts for coverage and mutants, and does not count at a
+  release.
+
+.. image:: images/layout_area.png
+   :width: 100%
+
+The picture of the 4.0 layout is drawn by ``make picture-layout`` as those
+of 2.0 and 3.0 are. The memories keep their order along the north edge, and
+the straps, pins and clock trunk are 4.0's own.
+
+Views of release 4.0
+--------------------
+
+``make area-views`` writes them into ``build/area/tree/build/views/handoff/``,
+with the file names of release 1.2's views. Every 4.0 instance is timed with
+these views, and no figure of 2.0's applies to it. The hand-off SDCs move
+the port budgets by 4.0's mean register arrival (252.7, 190.8 and 156.9 ps
+at SS, TT and FF) and write the bound to ``rpt_tvalid`` as 717.3, 779.2 and
+813.1 ps (run r42). The integration notes give the pin offsets and straps
+of the 4.0 abstract.
+
+Checks of release 4.0
+---------------------
+
+These checks come beside the targets in the README. Each figure names the
+run that printed it, or the test or note that holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Result
+     - Source
+   * - Limits against the release limits
+     - equal but the die-area goal (at most 39,400 um2)
+     - equal; ten altered copies fail
+     - ``tests/limits_area`` in CI
+   * - Lane and residual group of one antenna against release 2.0
+     - equal from reset
+     - proved at N = 2, 4 and 8 (at 4 and 8 in one direction, with
+       ``scan_en`` at 0); a wrong gate enable refuted at N = 4
+     - ``tests/area_formal`` (N = 8 in ``group_n8.sh``); "Formal checks of
+       the shared arithmetic", section "What is proved"
+   * - Delay-stage products of 4.0's split against 2.0's, each of the nine
+       twiddle values
+     - equal for every 16-bit operand
+     - proved; a wrong split refuted
+     - as above
+   * - Lane-mode arithmetic of the shared multiplier, exhaustive
+     - no difference
+     - none in 586,871,537 cases
+     - run r45
+   * - Working-vector and lane requests at the intermediate memory;
+       shared operands against delay-stage operands
+     - never in one cycle
+     - never, in every bench run on the RTL; nine wrong copies fail the
+       4.0 testbench
+     - assertions in sign-off ``bench``, the 4.0 testbench in sign-off
+       ``coverage`` (run r43); ``tests/area_bench`` in CI
+   * - Residual read-to-write distance; chain
+     - 7 cycles; 2 cycles
+     - 7 cycles in every bench run on the RTL; 2 cycles on the RTL and
+       both netlists
+     - sign-off ``bench``, ``coverage`` and ``gatesim`` (run r43)
+   * - Pipe stages on the 4.0 layout
+     - a stage goes only where every merged hop keeps 150 ps
+     - write, stream and intermediate stages needed (merged hops -386.5 to
+       +119.5 ps); see the limitations for the coefficient pipes
+     - ``tools/pipe_timing.sh`` on 4.0 (run r42)
+   * - Outline against its rule
+     - smallest 4:1 die in the band
+     - 388.8 x 97.2 um at 53.31%; the next smaller die, 385.92 x 96.48 um,
+       at 54.96%
+     - ``make area-outline``, ``tests/area_outline`` (run r42)
+   * - Clock gates between ``clk`` and any sink
+     - 1
+     - 1 at SS, TT and FF
+     - ``scripts/check_clock.sh`` (run r42)
+   * - Pins and straps across an abutment of 4.0 beside 4.0
+     - meet
+     - 70 chain pins meet; the M9 straps continue at 10.8 um
+     - ``make abutment`` in the 4.0 copy (run r42)
+   * - Hand-off SDC against the budgets, every port and bound, each corner
+       and mode
+     - 0.5 ps
+     - 0.03 ps at most
+     - ``make abutment`` in the 4.0 copy (run r42)
+   * - Hold lost in context, two abutted instances, both modes
+     - none
+     - 0.05 ps at most; worst register hold in context +17.21 ps (FF)
+     - ``make context-hold`` in the 4.0 copy (run r42)
+   * - ``rpt_tvalid`` at the edge of cycle 0, ``rst_n`` from a ``clk``
+       register within the mean arrival
+     - low at the packer's required time
+     - low at 4 of 4 clocked points at SS and FF, 128.7 ps to spare at SS;
+       9 of 9 late falls in the predicted window; fails without the gate
+     - ``make area-gate-reset`` (run r42)
+   * - Arc from ``rst_n`` to ``rpt_tvalid``
+     - ``520 - A``: 267.3, 329.2, 363.1 ps at SS, TT, FF
+     - 151.0, 106.9, 83.0 ps rising in the models, at most 151.2, 107.0,
+       83.1 ps flat; sign-off slack +88.9 ps at SS
+     - ``make reset-arc`` (run r42); sign-off ``slack`` (run r43)
+   * - Slack at memory pins, setup at SS and hold at FF (estimate)
+     - >= 0 ps
+     - setup +506.3 ps, hold +25.0 ps
+     - ``scripts/memory_slack.sh`` (run r42)
+   * - Scan shift through every chain
+     - 8 chains
+     - 8 chains of 2,015 and 2,016 flops shift
+     - ``tools/scan_shift.sh`` (run r42)
+   * - No unknown control output after reset (RTL, netlist)
+     - none
+     - none
+     - ``tools/reset_xprop.sh`` (run r42)
+   * - Locked bench on the synthesized and final netlists
+     - passes
+     - passes from three random starts and from all ones
+     - sign-off ``gatesim`` (run r43)
+   * - Bench, coverage, mutants
+     - sign-off bars
+     - 14 of 14 items; lines 99.28%, branches 98.16% with the three
+       benches (99.0% and 97.7% by the locked bench); mutants 26 of 30 and
+       18 of 20 (26 of 30 and 17 of 20 by the locked bench)
+     - sign-off ``bench``, ``coverage``, ``mutants`` (run r43)
+
+Figures of release 4.0
+----------------------
+
+.. list-table:: Release 2.0 (run r30) against release 4.0 (runs r42 and r43), both at 1.0 GHz
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 4.0
+   * - die
+     - 418.08 x 104.52 um (43,698 um2)
+     - 388.8 x 97.2 um (37,791 um2)
+   * - standard cells at the floorplan
+     - 16,219.35 um2
+     - 13,362.12 um2
+   * - registers
+     - 19,744
+     - 16,124
+   * - cells after synthesis / placed
+     - 104,686 / 118,373
+     - 86,064 / 98,244
+   * - setup, worst of both modes and three corners
+     - +16.9 ps
+     - +36.5 ps
+   * - hold, worst
+     - +16.8 ps (FF)
+     - +16.9 ps (FF)
+   * - clock insertion / skew at SS
+     - 311.5 / 42.0 ps
+     - 306.8 / 40.3 ps
+   * - SLVT share of cells
+     - 6.4%
+     - 6.9%
+   * - logic power at the workload, TT
+     - 23.45 mW
+     - 23.15 mW
+   * - power with the memories' assumed figures (estimate)
+     - 51.48 mW
+     - 51.16 mW
+   * - static IR drop, VDD and VSS (estimate)
+     - 0.98% and 0.89%
+     - 0.85% and 0.95%
+   * - ``rtl`` compare points on random cycles
+     - 2,311 of 60,201
+     - 1,530 of 49,332
+   * - sign-off verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+
+The units below are release 2.0's, synthesized at 780 ps with every module
+kept (run r40), with the change that each 4.0 patch makes to them
+(specification, section "Area recovery", and run r41 for the pipes).
+Units that share a change are counted together.
+
+.. list-table:: Area and registers by unit, synthesis at 780 ps with every module kept
+   :header-rows: 1
+
+   * - Unit
+     - 2.0 area (um2)
+     - 2.0 registers (bits)
+     - Change in 4.0 (um2)
+     - Change in 4.0 (bits)
+   * - ``csi_lane`` x 4 and ``csi_residual`` x 4 (shared products)
+     - 4,842.3 and 2,961.8
+     - 5,474 and 3,132
+     - +523.7 and -1,667.0
+     - -956
+   * - ``csi_mgs`` and ``csi_inter`` (working vector in memory)
+     - 3,325.1 and 81.5
+     - 3,936 and 138
+     - -545.9 and +4.6
+     - -1,096
+   * - ``csi_pipe`` x 24 (distance stages)
+     - 949.8
+     - 2,832
+     - -523
+     - -1,560
+   * - ``csi_report``
+     - 1,161.8
+     - 1,657
+     - none
+     - none
+   * - ``csi_select``
+     - 650.6
+     - 1,239
+     - none
+     - none
+   * - ``csi_bank_pair`` x 4
+     - 471.1
+     - 856
+     - none
+     - none
+   * - ``csi_ingest``, ``csi_chain``, ``csi_control``, reset tree and
+       clock gates
+     - 243.7
+     - 588
+     - none
+     - none
+   * - standard cells
+     - 14,687.9
+     - 19,852
+     -
+     -
+
+The flow's flat synthesis at high effort takes the rest: 18,377.2 um2 with
+the memories against 20,970.6 um2 for release 2.0 (run r42).
+
+.. list-table:: Logic power by unit at the workload, TT, mW (``scripts/power/breakdown.py``, runs r30 and r43)
+   :header-rows: 1
+
+   * - Unit
+     - 2.0
+     - 4.0
+   * - four lanes
+     - 12.710
+     - 14.665
+   * - four residual slices
+     - 0.556
+     - 1.007
+   * - ``csi_mgs``
+     - 0.652
+     - 0.900
+   * - ``csi_pipe`` stages
+     - 4.904
+     - 2.328
+   * - shared clock tree
+     - 2.033
+     - 1.510
+   * - the rest
+     - 2.624
+     - 2.751
+   * - total
+     - 23.479
+     - 23.161
+
+The script's totals differ from sign-off's by 0.03 and 0.01 mW.
+
+.. list-table:: Cycles
+   :header-rows: 1
+
+   * - Case
+     - 2.0
+     - 4.0
+     - Limit
+     - Source
+   * - report interval, N = 4
+     - 18,483
+     - 18,693
+     - 24,000
+     - locked bench, ``workload`` (runs r30 and r43)
+   * - report latency, N = 4
+     - 18,340
+     - 18,460
+     - 22,528
+     - as above
+   * - report latency, N = 2 and N = 8
+     - 35,771 and 10,186
+     - 35,915 and 10,510
+     - 40,960 and 13,312
+     - lane regressions (run r16 for 2.0; specification, section
+       "Schedule of release 4.0")
+   * - intermediate read, request to data at the lane
+     - 7
+     - 5
+     -
+     - specification, section "Schedule of release 4.0", from the RTL
+   * - update slot with a residual rewrite, j earlier atoms of the port
+     - ``108 + 37 j``
+     - ``124 + 55 j``
+     - 512
+     - as above
+   * - last slot, coefficients only, worst case (j = 7)
+     - 335
+     - 476
+     - 512
+     - as above
+   * - back-substitution and formatting, K = 8
+     - at most 150
+     - at most 193
+     -
+     - as above
+
+Known limitations of release 4.0
+--------------------------------
+
+Those of release 2.0 hold, with these changes and additions.
+
+* The shared products are proved against release 2.0 from reset in one
+  direction: for every power-up state of the 4.0 lane and residual group,
+  with ``scan_en`` at 0, its outputs are those of 2.0's group from a
+  matching power-up state, at N = 4 and 8 (k-induction on a miter whose
+  cut products rest on a proved lemma) and at N = 2 (the equivalence
+  checker); wrong copies are refuted. The reverse direction does not hold
+  for 2.0 power-up states whose two reset-cycle registers differ, and scan
+  mode is not covered ("Formal checks of the shared arithmetic", run r45).
+  The pipeline and storage levers move cycles, so they are covered by the
+  benches, not by proofs.
+* The ``rtl`` check proves all 104 outputs and 14,684 of 16,214 registers'
+  next states, and leaves 1,530 of 49,332 compare points to random cycles,
+  which showed no difference (run r43). Most are the lanes' shared
+  stage-1 registers (``g_shared_multiply.s1_high``), which synthesis at
+  high effort built from a different split of the products.
+* Mutants 9, 20, 30 and 31, and 93 and 110 of the control draw, survive
+  the three benches (run r43). Five are release 2.0's survivors under the
+  draw's new numbers: 9 (``u_select.iteration[1]`` inverted), 20 (the
+  ``cur_iter`` load inverted), 30 (``u_control.older``, 2.0's 29), 31 (bit
+  0 of R's saturation value, 2.0's 30) and 110 (the idle term of
+  ``solve_last``, 2.0's 109). Mutant 93 (``u_mgs.level_load`` with
+  ``step == step_last`` stuck at 0) is new, in the back-substitution's
+  sequencing. The notes of the release 4.0 testbench (section "Mutants of
+  release 4.0") give for each of the six why no input with ``scan_en`` and
+  ``test_mode`` at 0 changes a port, read against 4.0's RTL, and each was
+  built by hand and survives every run of the 4.0 bench
+  (``tests/area_bench/survivors.sh``). None is proved. At a release only the
+  locked bench counts, and 4.0 holds 26 of 30 and 17 of 20.
+* The four lanes spend 1.96 mW more than in 2.0, since their widened
+  multiplier carries the residual products and their multiplier gate
+  opens in the update slots too. The removed pipeline stages and the
+  smaller clock tree more than pay for it, so logic power stays under
+  2.0's (run r43).
+* Two levers were left out. Hold feedback under the gates (164 um2
+  measured) needed a proof from reset per module, and that proof ended
+  without an answer (design review, case A2). The single power squarer a
+  lane was estimated at about 300 um2 (run r40) and was not made: a
+  group's eight sums must leave the Doppler registers within 8 cycles,
+  before the next group's first word overwrites them, so spreading the
+  squares over 16 cycles needs 64 to 128 more hold flops and moves the
+  power-port cycles, which leaves about 50 um2 a lane at best. Together
+  the two come to less than the 524 um2 that the next smaller die would
+  need taken off (run r42).
+* The four coefficient pipes and lane 3's request pipe could lose their
+  stage on the 4.0 layout (merged hops of 162.8 to 351.9 ps), but each
+  shares its stage count with streams that need the stage. Splitting the
+  counts would save 132 flops, about 48 um2 (run r42).
+* The outline rule leaves some netlist sizes without a legal outline: cells
+  and memories of 19,178 to 19,401 um2 are over the band on the 385.92 um
+  die and under it on the 388.8 um die, and the outline script then fails
+  (specification, section "Outline of release 4.0"). The 4.0 netlist, at
+  19,702.34 um2, is not one of them.
+* A 4.0 abuts only another 4.0, and the abutment check covers only that
+  pair. Its chain banks' clock is not compared with release 1.1's or 2.0's,
+  so 2.0's limitation on the chain banks' arrival does not apply; the chain
+  port registers sit within 8.5, 5.7 and 4.5 ps of the mean at SS, TT and
+  FF (run r42).
+* The 4.0 layout places 98,244 cells against the estimate of about 50,000
+  (``signoff/pending``, row ``placed_cells``).
+* The figures at the memory pins, power and IR drop are estimates, on the
+  memories' typical-only timing views, their assumed power (28.0 mW of the
+  51.16 mW) and the assumed bump array, fed at 138 points on the 4.0 M9
+  straps.
 
 Release 3.0
 ===========

@@ -236,11 +236,11 @@ the same RTL, and give:
   at N = 4, both by a bounded check of the miter (``residual_stage_1``
   fails 7 cycles after reset) and by the equivalence checker
   (``res_wdata[13]`` differs 36 cycles after reset).
-- Not proved: the group at N = 8 (neither the base case nor the step at
-  depth 8 got through its first steps in 6 minutes), the reverse direction
-  with free inputs (every 2.0 behaviour being one of 4.0's, which does not
-  hold for 2.0 power-up states whose two reset-cycle registers differ), and
-  scan mode.
+- The group at N = 8 was proved later by the same miter at eight lanes,
+  depth 4, in 746 s (``tests/area_formal/group_n8.sh``).
+- Not proved: the reverse direction with free inputs (every 2.0 behaviour
+  being one of 4.0's, which does not hold for 2.0 power-up states whose two
+  reset-cycle registers differ), and scan mode.
 
 The equivalence checker alone does not decide N = 4 or N = 8. Its logs of
 these jobs (``tools/lp_equivalence.sh`` with the jobs of
@@ -263,13 +263,14 @@ cases different.
 Not checked
 ===========
 
-- The group at N = 8, the reverse direction and scan mode are not proved.
-  For N = 8 the evidence is the lemma, the simulation above and the
-  benches. ``tests/area_formal/run.sh`` was not run for this record.
+- The reverse direction and scan mode are not proved.
+  ``tests/area_formal/run.sh`` (3 minutes 27 seconds, the N = 4 proof and
+  its wrong copy with the lemmas) passes, and runs in CI.
 - ``products_apart`` has not been seen to fail on a wrong copy, and the
   release 4.0 testbench has no wrong copy of the shared products.
-- ``make area-units`` stops on 4.0's RTL until ``register_purpose.tsv``
-  has rules for the lanes' new registers and ``csi_mgs``'s ``has_earlier``.
+- ``make area-units`` stopped on 4.0's RTL until ``register_purpose.tsv``
+  had rules for the lanes' new registers and ``csi_mgs``'s ``has_earlier``,
+  which were then added.
 - The figures are from synthesis with every module kept at medium effort.
   The flow's flat synthesis of this lever alone was not run.
 - Power of this lever alone was not measured. With all three levers the
