@@ -305,8 +305,9 @@ area-ci: $(MACRO_VIEWS) area-tree
 		--out build/signoff/ci_area_early
 
 # The own checks of release 2.0 on release 4.0, the abutment of 4.0 beside
-# 4.0, and the proofs of the shared products at N = 4 and 8. An array is all 4.0, so nothing is compared with 2.0: neither
-# the abstract nor the chain banks' clock, which the 30 ps rule bounds.
+# 4.0, and the proofs of the shared products at N = 4 and 8. An array is
+# all 4.0, so nothing is compared with 2.0: neither the abstract nor the
+# chain banks' clock, which the 30 ps rule bounds.
 area-checks: $(MACRO_VIEWS) area-views
 	status=0; \
 	$(MAKE) --no-print-directory layout-checks LAYOUT=$(AREA_LAYOUT) CONFIG=signoff/$(DESIGN)_area.toml \
