@@ -208,8 +208,9 @@ Make targets
      - release 4.0 in ``build/area/tree``: the copy, its synthesis with the
        outline check, its flow through placement, its layout, its views,
        the own checks of one layout with the abutment of 4.0 beside 4.0,
-       hold in context and the models' reset arc, and the gate-level reset
-       case on its netlist at 1.0 GHz
+       hold in context and the models' reset arc, the gate-level reset
+       case on its netlist at 1.0 GHz, and the proofs of the shared products
+       at N = 4 and 8
    * - ``make area-units``
      - synthesis with every module kept at 780 ps and the table of area,
        registers by purpose and multipliers by unit in
@@ -262,11 +263,13 @@ release limits and of its RTL against 2.0's. It takes that RTL from a 2.0
 copy of its own, so that it can run beside ``lp-ci``. ``make area-ci``
 runs, for release 4.0, the check of its limits against the release limits
 (they may differ in the die-area goal alone), the outline script's own
-tests, both benches on its RTL with their coverage, its synthesis with the
-outline check and its flow through placement with the same checks, the
-proof of its placed netlist and the early checks. The proofs of its
-changed modules against release 2.0 are not part of it yet, because their
-runner is not in the project. Each part takes ``CI_THREADS`` threads (5), and their logs, ``build/ci_lp.log``,
+tests, both benches on its RTL with their coverage, the wrong copies of
+its own bench, the proof of the shared products against release 2.0 at
+N = 4 with its wrong copy (the N = 8 proof, about 12 minutes, runs in
+``make area-checks``), its synthesis with the outline check and its flow
+through placement with the same checks, the proof of its placed netlist
+and the early checks. Each part takes ``CI_THREADS`` threads (5), and
+their logs, ``build/ci_lp.log``,
 ``build/ci_g1200.log`` and ``build/ci_area.log``, are printed at the end.
 
 The parts run as separate makes and not under ``make -j``, because the
