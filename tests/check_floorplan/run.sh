@@ -49,7 +49,7 @@ text = open(source).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 edge = round((core_right - column) * units)
 site = round(0.054 * units)
-pattern = r"(- u_chain\.chain_east_data\\\[1\\\]\$_DFF_P_ \S+ \+ PLACED \( )(\d+)( \d+ \))"
+pattern = r"(- u_chain\.chain_east_data\\\[1\\\]\$_DFF_P_ \S+ \+ (?:PLACED|FIXED) \( )(\d+)( \d+ \))"
 moved, count = re.subn(pattern, lambda m: m.group(1) + str(edge - site) + m.group(3), text, count=1)
 if count != 1:
     sys.exit("no east chain register to move")
