@@ -276,6 +276,11 @@ The parts run as separate makes and not under ``make -j``, because the
 flow's own makefile then ran its floorplan stages in parallel, and both
 parts failed at commit 556d16e (fixed in commit 998a1d5). CI passed on a
 fresh clone of commit fdbd28a with an empty ``HOME`` in 1,229 s (run r39).
+With release 4.0's part it passed on a fresh clone of commit c879182 in
+1,476 s, on a machine loaded by the clean-checkout run r44. The try before
+it, at commit 6dcae9a, failed in the 2.0 and 3.0 parts: the floorplan
+check's new case looked for a PLACED east chain register, and 2.0's chain
+reference leaves it FIXED.
 
 Sign-off
 ========
@@ -321,3 +326,24 @@ releases signed off one after another in run r34:
 
 At most 37.0 GB of the machine's 47 GB were in use, when both second
 sign-offs traced their layouts for LVS (run r39).
+
+With release 4.0, run r44 (a clean checkout of commit f4e2f78, the same
+command) took 205 minutes and signed off all five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time (run r44)
+   * - builds and views of the five releases
+     - 19 minutes
+   * - lane of 1.0, 1.1, then 4.0
+     - 186 minutes (4.0's sign-off 54)
+   * - lane of 3.0, then 2.0
+     - 135 minutes
+   * - own checks of 1.x, 2.0, 3.0 and 4.0
+     - 103 minutes
+
+Two CI runs overlapped the first sign-offs, which took 69 and 71 minutes
+against 60 and 63 in run r39. From the 100th minute on, at most
+35,570 MB were in use; the first 100 minutes were not sampled.

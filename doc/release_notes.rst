@@ -44,8 +44,14 @@ section "Release 4.0, the area-recovered derivative"). Its patches are in
   ``--record`` (SIGNOFF PASS, 28 checks, run r43), with +36.5 ps of setup,
   +16.9 ps of hold and 23.15 mW of logic power at the workload, under
   2.0's 23.45 mW.
-* Release 4.0's run with the release bars is run r44, ``make signoff``
-  from a clean checkout.
+* ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+  f4e2f78 built releases 1.0, 1.1, 2.0, 3.0 and 4.0, each final DEF
+  byte-equal to its record (4.0's ``95ac3ca3...``, as runs r42 and r43),
+  and signed all five off with the release bars and every own check in
+  205 minutes (SIGNOFF PASS five times, run r44). This is also release
+  4.0's run with the release bars. Later commits add the proofs and the
+  bench's survivor script, and change CI, checks' tests and documents, but
+  no flow input.
 * The pipes take 41 cycles off a report at N = 4, the working vector adds
   ``17 + 18 j`` cycles to each update slot and up to 43 to
   back-substitution and co-phasing, and the shared products move no cycle

@@ -415,6 +415,17 @@ report. A dash stands where a run measured nothing of that kind.
      - 0
      - 20,939
      - `r43_record_area.rst`_
+   * - r44
+     - ``make signoff`` of 1.0, 1.1, 2.0, 3.0 and 4.0 with the release bars
+       from a clean checkout, two lanes side by side; five SIGNOFF PASS in
+       205 minutes
+     - +36.5 (4.0)
+     - 0
+     - +16.9 (4.0, FF)
+     - -
+     - 0
+     - 20,939 (4.0)
+     - `r44_clean_signoff.rst`_
    * - r45
      - release 4.0 residual products on the lanes: area by unit, bench,
        proofs at N = 2 and 4 (no layout)
@@ -489,6 +500,7 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r41_area_pipes.rst: r41_area_pipes.rst
 .. _r42_area_first_layout.rst: r42_area_first_layout.rst
 .. _r43_record_area.rst: r43_record_area.rst
+.. _r44_clean_signoff.rst: r44_clean_signoff.rst
 .. _r45_area_share.rst: r45_area_share.rst
 .. _r46_area_storage.rst: r46_area_storage.rst
 .. _r47_area_effort.rst: r47_area_effort.rst
