@@ -420,7 +420,11 @@ Those of release 2.0 hold, with these changes and additions.
   squares over 16 cycles needs 64 to 128 more hold flops and moves the
   power-port cycles, which leaves about 50 um2 a lane at best. Together
   the two come to less than the 524 um2 that the next smaller die would
-  need taken off (run r42).
+  need taken off (run r42). The report's products on ``csi_mgs`` (about
+  150 um2, run r40) and the ingest copy (about 26 um2, run r41) were not
+  made either. With the coefficient-pipe split below, all five come to
+  about 590 um2 by their estimates, near what the next smaller die needs;
+  that was not tried.
 * The four coefficient pipes and lane 3's request pipe could lose their
   stage on the 4.0 layout (merged hops of 162.8 to 351.9 ps), but each
   shares its stage count with streams that need the stage. Splitting the
