@@ -48,10 +48,11 @@ section "Release 4.0, the area-recovered derivative"). Its patches are in
   f4e2f78 built releases 1.0, 1.1, 2.0, 3.0 and 4.0, each final DEF
   byte-equal to its record (4.0's ``95ac3ca3...``, as runs r42 and r43),
   and signed all five off with the release bars and every own check in
-  205 minutes (SIGNOFF PASS five times, run r44). This is also release
-  4.0's run with the release bars. Later commits add the proofs and the
-  bench's survivor script, and change CI, checks' tests and documents, but
-  no flow input.
+  205 minutes (SIGNOFF PASS five times, run r44). Release 4.0 passed the
+  release bars on the project's build as well, with the final bench and
+  every figure as run r43 (SIGNOFF PASS, 29 checks, 40 minutes, run r48).
+  Later commits add the proofs and the bench's survivor script, and change
+  CI, checks' tests and documents, but no flow input.
 * The pipes take 41 cycles off a report at N = 4, the working vector adds
   ``17 + 18 j`` cycles to each update slot and up to 43 to
   back-substitution and co-phasing, and the shared products move no cycle
@@ -404,8 +405,12 @@ Those of release 2.0 hold, with these changes and additions.
   release 4.0") give for each of the six why no input with ``scan_en`` and
   ``test_mode`` at 0 changes a port, read against 4.0's RTL, and each was
   built by hand and survives every run of the 4.0 bench
-  (``tests/area_bench/survivors.sh``). None is proved. At a release only the
-  locked bench counts, and 4.0 holds 26 of 30 and 17 of 20.
+  (``tests/area_bench/survivors.sh``). None is proved by the project. At a
+  release only the locked bench counts. In run r48 the mutation check
+  proved 93 equivalent, after 19.6 s of its 23 s limit, and caught 26 of 30
+  and 18 of 20, with 101 surviving in place of 93 (the choice bench kills
+  101). In run r43 it left 93 undecided, which gives 17 of 20 with the
+  locked bench alone.
 * The four lanes spend 1.96 mW more than in 2.0, since their widened
   multiplier carries the residual products and their multiplier gate
   opens in the update slots too. The removed pipeline stages and the

@@ -456,6 +456,15 @@ report. A dash stands where a run measured nothing of that kind.
      - -
      - 18,377 (synthesis, high)
      - `r47_area_effort.rst`_
+   * - r48
+     - release bars of release 4.0 on the project's build; SIGNOFF PASS
+     - +36.5
+     - 0
+     - +16.9 (FF)
+     - -
+     - 0
+     - 20,939
+     - `r48_release_area.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -504,3 +513,4 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r45_area_share.rst: r45_area_share.rst
 .. _r46_area_storage.rst: r46_area_storage.rst
 .. _r47_area_effort.rst: r47_area_effort.rst
+.. _r48_release_area.rst: r48_release_area.rst
