@@ -29,6 +29,10 @@ files. In the working checkout ``build/`` is a link to
 ``/var/cache/kangaroo-csi/build``. A fresh checkout gets a plain folder at
 the first make.
 
+CI's build takes 7.8 GB of disk (the CI run beside run r48), and ``make signoff``
+from a clean checkout about 40 GB (run r44). CI stops at its start, with
+the free disk printed, where fewer than 12 GB are free.
+
 A stage depends on the checksums of its committed inputs, kept in
 ``build/stamps/``. A stamp file is rewritten only when the content of one
 of its inputs changes, so a fresh checkout or a touched file redoes nothing
@@ -240,8 +244,9 @@ are generated files and are committed.
 Continuous integration
 ======================
 
-CI runs ``.ci/run`` on every landing. It installs make, patch, Python 3
-with pytest and numpy, and Tcl, and then runs the test command ``make ci``,
+CI runs ``.ci/run`` on every landing. It checks the free disk, installs
+make, patch, Python 3 with pytest and numpy, and Tcl, and then runs the
+test command ``make ci``,
 which runs these steps in order:
 
 * the reference model's tests, and the check that the choice bench's case
@@ -280,7 +285,11 @@ With release 4.0's part it passed on a fresh clone of commit c879182 in
 1,476 s, on a machine loaded by the clean-checkout run r44. The try before
 it, at commit 6dcae9a, failed in the 2.0 and 3.0 parts: the floorplan
 check's new case looked for a PLACED east chain register, and 2.0's chain
-reference leaves it FIXED.
+reference leaves it FIXED. A later run, at commit 9b1b2dd, stopped in the
+flow when the disk filled (``No space left on device`` at the 2.0 part's
+pin placement), because old build folders of the clean-checkout runs took
+the disk. Those were removed, ``.ci/run`` gained its disk check, and CI
+passed on a fresh clone of commit 8053be7 in 1,231 s, beside run r48.
 
 Sign-off
 ========
