@@ -34,7 +34,7 @@ $(EQ_PLACED): $(FLOW_WORK)/place.done $(call stamp,eq_placed)
 		$(LAYPNR) -threads 1 -exit tools/write_netlist.tcl > $(EQ_DIR)/placed.log 2>&1 \
 		|| (tail -20 $(EQ_DIR)/placed.log; exit 1)
 
-.PHONY: equivalence equivalence-netlist equivalence-test clean-equivalence
+.PHONY: equivalence equivalence-synth equivalence-netlist equivalence-test clean-equivalence
 
 equivalence-netlist: $(EQ_REFERENCE) $(EQ_PLACED)
 
@@ -43,6 +43,11 @@ equivalence: $(EQ_REFERENCE) $(EQ_CANDIDATE) $(NETLIST)
 	EQ_CLOCKS="$(EQ_CLOCKS)" EQ_CONSTANTS="$(EQ_CONSTANTS)" \
 	EQ_REMOVED_OUTPUTS="$(EQ_REMOVED_OUTPUTS)" EQ_LIBS="$(EQ_LIBS)" \
 		tools/eqcheck_run.sh $(EQ_RUN) $(EQ_REFERENCE) $(EQ_CANDIDATE) $(EQ_STAGES)
+
+# The synthesized netlist against the RTL. Sign-off's equiv check proves the
+# final netlist equal to this netlist, so the two proofs cover the final one.
+equivalence-synth: $(EQ_REFERENCE) $(NETLIST)
+	$(MAKE) --no-print-directory equivalence EQ_CANDIDATE=$(NETLIST) EQ_RUN=$(EQ_DIR)/synth_run
 
 equivalence-test: equivalence-netlist
 	tests/equivalence/run.sh
