@@ -71,8 +71,9 @@ picture-test: $(ECO_LAYOUT)/eco.done
 # The reference model, the generated case of the choice bench, both benches
 # with their mutants, the release 1.1 bench on the patched copy, the
 # lane-count regression, the flow through placement with its checks, the
-# equivalence proof of the placed netlist, the sign-off constraints on the
-# placed DEF, and the same for releases 2.0, 3.0 and 4.0, side by side.
+# equivalence proofs of the synthesized and placed netlists, the sign-off
+# constraints on the placed DEF, and the same for releases 2.0, 3.0 and 4.0,
+# side by side.
 ci: $(MACRO_VIEWS)
 	python3 -m pytest -q model
 	python3 tests/choice_bench/make_cases.py --check
@@ -82,7 +83,7 @@ ci: $(MACRO_VIEWS)
 	scripts/regress_lanes.sh
 	tools/bench_sim.sh 1
 	$(MAKE) check-place check-floorplan
-	$(MAKE) equivalence
+	$(MAKE) equivalence equivalence-synth
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DEFS)/3_5_place_dp.def
 	status=0; \
 	$(MAKE) --no-print-directory lp-ci THREADS=$(CI_THREADS) > build/ci_lp.log 2>&1 & lp=$$!; \
@@ -155,18 +156,18 @@ lp-views: lp-layout
 	$(MAKE) -C $(LP_TREE) --no-print-directory views $(LP_VIEWS_ARGS)
 
 # Release 2.0 in CI: both benches on its RTL, the proofs of its gates, the flow
-# through placement with the placement and floorplan checks, the proof of
-# its placed netlist and the early sign-off checks.
+# through placement with the placement and floorplan checks, the proofs of
+# its synthesized and placed netlists and the early sign-off checks.
 lp-ci: $(MACRO_VIEWS) lp-tree
 	signoff run signoff/$(DESIGN)_lp.toml $(LP_SIGNOFF_VARS) --only lock,design,bench,coverage --out build/signoff/ci_lp_function
 	tests/lp_formal/run.sh
-	$(MAKE) -C $(LP_TREE) --no-print-directory check-place check-floorplan equivalence THREADS=$(THREADS)
+	$(MAKE) -C $(LP_TREE) --no-print-directory check-place check-floorplan equivalence equivalence-synth THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN)_lp.toml $(LP_SIGNOFF_VARS) --early $(LP_TREE)/build/flow/def/3_5_place_dp.def \
 		--out build/signoff/ci_lp_early
 
 # The own checks of release 1.1 on release 2.0, then 2.0 against 1.1: the
-# chain banks' clock, the abstract, and the abutment of 2.0 beside 2.0 and
-# beside 1.1 in both orders.
+# chain banks' clock, the abstract, the abutment of 2.0 beside 2.0 and
+# beside 1.1 in both orders, and the proof of the synthesized netlist.
 lp-checks: $(MACRO_VIEWS) lp-views views
 	status=0; \
 	$(MAKE) --no-print-directory layout-checks LAYOUT=$(LP_LAYOUT) CONFIG=signoff/$(DESIGN)_lp.toml \
@@ -177,6 +178,7 @@ lp-checks: $(MACRO_VIEWS) lp-views views
 		CANDIDATE_SDC_DIR=$(LP_SDC_DIR) CANDIDATE_LAYOUT=$(LP_LAYOUT) COMPARE_WORK=build/lp/compare || status=1; \
 	tests/chain_reference/run.sh || status=1; \
 	$(MAKE) --no-print-directory lp-gate-reset || status=1; \
+	$(MAKE) -C $(LP_TREE) --no-print-directory equivalence-synth || status=1; \
 	exit $$status
 
 # The gate-level reset case on the release 2.0 netlist, in a folder of its own.
@@ -217,22 +219,22 @@ g1200-views: g1200-layout lp-tree
 
 # Release 3.0 in CI: its limits against the release limits, its RTL against
 # 2.0's (so 2.0's gate proofs cover it), both benches, the flow through
-# placement with its checks, the proof of the placed netlist and the early
-# sign-off checks. The 2.0 RTL comes from a copy of its own, so that this
-# target can run beside lp-ci.
+# placement with its checks, the proofs of the synthesized and placed
+# netlists and the early sign-off checks. The 2.0 RTL comes from a copy of
+# its own, so that this target can run beside lp-ci.
 g1200-ci: $(MACRO_VIEWS) g1200-tree
 	tests/limits_1200/run.sh
 	scripts/lp_source.sh build/g1200/rtl_2v0
 	diff -r build/g1200/rtl_2v0/rtl $(G3_TREE)/rtl
 	signoff run signoff/$(DESIGN)_1200.toml $(G3_SIGNOFF_VARS) --only lock,design,bench,coverage --out build/signoff/ci_g1200_function
-	$(MAKE) -C $(G3_TREE) --no-print-directory check-place check-floorplan equivalence THREADS=$(THREADS)
+	$(MAKE) -C $(G3_TREE) --no-print-directory check-place check-floorplan equivalence equivalence-synth THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN)_1200.toml $(G3_SIGNOFF_VARS) --early $(G3_TREE)/build/flow/def/3_5_place_dp.def \
 		--out build/signoff/ci_g1200_early
 
 # The own checks of 2.0 on release 3.0, then 3.0 against 2.0: the chain
 # banks' clock, the abstract, and the abutment of 3.0 beside 2.0 in both
 # orders at 1.0 GHz. The pair of 3.0 beside 3.0 at 833 ps is the abutment
-# check of its own views.
+# check of its own views. Last, the proof of the synthesized netlist.
 g1200-checks: $(MACRO_VIEWS) g1200-views lp-views
 	status=0; \
 	$(MAKE) --no-print-directory layout-checks LAYOUT=$(G3_LAYOUT) CONFIG=signoff/$(DESIGN)_1200.toml \
@@ -244,6 +246,7 @@ g1200-checks: $(MACRO_VIEWS) g1200-views lp-views
 		CANDIDATE_VIEWS=$(G3_VIEWS_1000) CANDIDATE_SDC_DIR=$(LP_SDC_DIR) CANDIDATE_LAYOUT=$(G3_LAYOUT) \
 		COMPARE_WORK=build/g1200/compare || status=1; \
 	$(MAKE) --no-print-directory g1200-gate-reset || status=1; \
+	$(MAKE) -C $(G3_TREE) --no-print-directory equivalence-synth || status=1; \
 	exit $$status
 
 # The gate-level reset case on the release 3.0 netlist at 833 ps.
@@ -291,8 +294,8 @@ area-views: area-layout
 # Release 4.0 in CI: its limits against the release limits, the outline
 # script, both benches on its RTL, the proofs of its changed modules, the
 # flow through placement after the outline check with the placement and
-# floorplan checks, the proof of its placed netlist and the early sign-off
-# checks.
+# floorplan checks, the proofs of its synthesized and placed netlists and
+# the early sign-off checks.
 area-ci: $(MACRO_VIEWS) area-tree
 	tests/limits_area/run.sh
 	tests/area_outline/run.sh
@@ -300,14 +303,15 @@ area-ci: $(MACRO_VIEWS) area-tree
 	tests/area_bench/run.sh $(AREA_TREE)/rtl $(AREA_WORK)/bench_test
 	tests/area_formal/run.sh
 	$(MAKE) --no-print-directory area-place THREADS=$(THREADS)
-	$(MAKE) -C $(AREA_TREE) --no-print-directory equivalence THREADS=$(THREADS)
+	$(MAKE) -C $(AREA_TREE) --no-print-directory equivalence equivalence-synth THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN)_area.toml $(AREA_SIGNOFF_VARS) --early $(AREA_TREE)/build/flow/def/3_5_place_dp.def \
 		--out build/signoff/ci_area_early
 
 # The own checks of release 2.0 on release 4.0, the abutment of 4.0 beside
 # 4.0, and the proofs of the shared products at N = 4 and 8. An array is
 # all 4.0, so nothing is compared with 2.0: neither the abstract nor the
-# chain banks' clock, which the 30 ps rule bounds.
+# chain banks' clock, which the 30 ps rule bounds. Last, the proof of the
+# synthesized netlist.
 area-checks: $(MACRO_VIEWS) area-views
 	status=0; \
 	$(MAKE) --no-print-directory layout-checks LAYOUT=$(AREA_LAYOUT) CONFIG=signoff/$(DESIGN)_area.toml \
@@ -316,6 +320,7 @@ area-checks: $(MACRO_VIEWS) area-views
 	$(area_gate_reset) || status=1; \
 	tests/area_formal/run.sh || status=1; \
 	tests/area_formal/group_n8.sh || status=1; \
+	$(MAKE) -C $(AREA_TREE) --no-print-directory equivalence-synth || status=1; \
 	exit $$status
 
 # The gate-level reset case on the release 4.0 netlist at 1.0 GHz.
