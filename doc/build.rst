@@ -174,6 +174,9 @@ Make targets
      - the placement checks and the floorplan check on the placed design
    * - ``make equivalence``
      - the equivalence proof of the placed netlist against the RTL
+   * - ``make equivalence-synth``
+     - the equivalence proof of the synthesized netlist against the RTL,
+       which with sign-off's ``equiv`` check covers the final netlist
    * - ``make eco-src``, ``make eco-synth``, ``make eco-layout``
      - the release 1.1 copy with ``eco/*.patch`` in ``build/eco/src``, its
        synthesis, and the ECO on the release 1.0 database; final DEF, GDS,
@@ -256,13 +259,13 @@ which runs these steps in order:
 * the bench regression at N = 2 and 8, and the bench in four states
 * synthesis and the flow through detailed placement, with the floorplan
   and placement checks
-* the equivalence proof of the placed netlist
+* the equivalence proofs of the synthesized and placed netlists
 * the sign-off command's early checks on the placed DEF
 
 It then runs three makes side by side. ``make lp-ci`` runs, for release
 2.0, both benches on its RTL with their coverage, the proofs of its gates
 against release 1.1, its flow through placement with the same checks, the
-proof of its placed netlist and the early checks. ``make g1200-ci`` runs
+proofs of its synthesized and placed netlists and the early checks. ``make g1200-ci`` runs
 the same for release 3.0, after the check of its limits against the
 release limits and of its RTL against 2.0's. It takes that RTL from a 2.0
 copy of its own, so that it can run beside ``lp-ci``. ``make area-ci``
@@ -272,8 +275,8 @@ tests, both benches on its RTL with their coverage, the wrong copies of
 its own bench, the proof of the shared products against release 2.0 at
 N = 4 with its wrong copy (the N = 8 proof, about 12 minutes, runs in
 ``make area-checks``), its synthesis with the outline check and its flow
-through placement with the same checks, the proof of its placed netlist
-and the early checks. Each part takes ``CI_THREADS`` threads (5), and
+through placement with the same checks, the proofs of its synthesized and
+placed netlists and the early checks. Each part takes ``CI_THREADS`` threads (5), and
 their logs, ``build/ci_lp.log``,
 ``build/ci_g1200.log`` and ``build/ci_area.log``, are printed at the end.
 

@@ -393,7 +393,11 @@ Those of release 2.0 hold, with these changes and additions.
   next states, and leaves 1,530 of 49,332 compare points to random cycles,
   which showed no difference (run r43). Most are the lanes' shared
   stage-1 registers (``g_shared_multiply.s1_high``), which synthesis at
-  high effort built from a different split of the products.
+  high effort built from a different split of the products. The
+  equivalence checker proves the synthesized netlist equal to the RTL in
+  26 s (``make -C build/area/tree equivalence-synth``, run r49), and
+  sign-off's ``equiv`` proves the final netlist equal to the synthesized
+  one, so the final netlist is proved in two steps.
 * Mutants 9, 20, 30 and 31, and 93 and 110 of the control draw, survive
   the three benches (run r43). Five are release 2.0's survivors under the
   draw's new numbers: 9 (``u_select.iteration[1]`` inverted), 20 (the

@@ -465,6 +465,16 @@ report. A dash stands where a run measured nothing of that kind.
      - 0
      - 20,939
      - `r48_release_area.rst`_
+   * - r49
+     - proofs of the synthesized netlists of 1.0, 2.0, 3.0 and 4.0 against
+       their RTL; all equivalent
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r49_synth_equivalence.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -514,3 +524,4 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r46_area_storage.rst: r46_area_storage.rst
 .. _r47_area_effort.rst: r47_area_effort.rst
 .. _r48_release_area.rst: r48_release_area.rst
+.. _r49_synth_equivalence.rst: r49_synth_equivalence.rst
