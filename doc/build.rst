@@ -184,7 +184,12 @@ Make targets
    * - ``make views``
      - LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, an SDC for
        each mode (functional and shift) and corner, and GDS of release 1.1
-       in ``build/views/handoff/``
+       in ``build/views/handoff/``. Each corner's Liberty is written by a
+       timer run of its own with only that corner's libraries read, because
+       with several corners read the fast model takes the slow
+       clock-to-output and hides hold misses at the top. In 4.0's models
+       ``rpt_tvalid`` leaves 491.3, 354.9 and 279.5 ps after ``clk`` at SS,
+       TT and FF at the smallest load.
    * - ``make abutment``
      - two abutted instances: pins and straps across the join, the chain
        paths timed from the models and flat, and the hand-off SDC against
