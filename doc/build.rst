@@ -189,7 +189,7 @@ Make targets
        with several corners read the fast model takes the slow
        clock-to-output and hides hold misses at the top. In 4.0's models
        ``rpt_tvalid`` leaves 491.3, 354.9 and 279.5 ps after ``clk`` at SS,
-       TT and FF at the smallest load.
+       TT and FF at the smallest load (views built for run r48).
    * - ``make abutment``
      - two abutted instances: pins and straps across the join, the chain
        paths timed from the models and flat, and the hand-off SDC against
