@@ -409,7 +409,10 @@ Those of release 2.0 hold, with these changes and additions.
   release 4.0") give for each of the six why no input with ``scan_en`` and
   ``test_mode`` at 0 changes a port, read against 4.0's RTL, and each was
   built by hand and survives every run of the 4.0 bench
-  (``tests/area_bench/survivors.sh``). None is proved by the project. At a
+  (``tests/area_bench/survivors.sh``). None is proved by the project: a
+  whole-design proof of 9, 20, 30, 93 and 110 against the original ended
+  without an answer for each, while it refuted a wrong copy
+  (``tests/area_mutants``, run r50). At a
   release only the locked bench counts. In run r48 the mutation check
   proved 93 equivalent, after 19.6 s of its 23 s limit, and caught 26 of 30
   and 18 of 20, with 101 surviving in place of 93 (the choice bench kills

@@ -475,6 +475,16 @@ report. A dash stands where a run measured nothing of that kind.
      - -
      - -
      - `r49_synth_equivalence.rst`_
+   * - r50
+     - whole-design proofs of release 4.0's surviving mutants; none proved,
+       a wrong copy refuted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r50_mutant_proofs.rst`_
 
 .. _r01_placed_baseline.rst: r01_placed_baseline.rst
 .. _r02_synthesis_margin.rst: r02_synthesis_margin.rst
@@ -525,3 +535,4 @@ report. A dash stands where a run measured nothing of that kind.
 .. _r47_area_effort.rst: r47_area_effort.rst
 .. _r48_release_area.rst: r48_release_area.rst
 .. _r49_synth_equivalence.rst: r49_synth_equivalence.rst
+.. _r50_mutant_proofs.rst: r50_mutant_proofs.rst
