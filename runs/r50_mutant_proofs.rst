@@ -6,8 +6,8 @@ r50: whole-design proofs of release 4.0's surviving mutants
 4.0, a miter of the mutant and the original ``kangaroo_csi`` with the ten
 memories cut to shared read data, merges the register pairs whose
 next-state logic is equal, and gives the rest to a property-directed
-proof with a budget of 900 s. On the RTL of ``build/area/tree`` at commit
-e827440::
+proof with a budget of 900 s. With the scripts of commit 08d32d1, on
+release 4.0's RTL in ``build/area/tree``::
 
     AREA_MUTANTS_BUDGET_S=900 tests/area_mutants/run.sh wrong m110 m20 m93 m9 m30
     AREA_MUTANTS_JOBS=1 tests/area_mutants/run.sh same
