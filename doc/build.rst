@@ -29,7 +29,7 @@ files. In the working checkout ``build/`` is a link to
 ``/var/cache/kangaroo-csi/build``. A fresh checkout gets a plain folder at
 the first make.
 
-CI's build takes 7.8 GB of disk (the CI run beside run r48), and ``make signoff``
+CI's build takes 8.3 GB of disk (CI of commit 6c31fd8), and ``make signoff``
 from a clean checkout about 40 GB (run r44). CI stops at its start, with
 the free disk printed, where fewer than 12 GB are free.
 
@@ -297,7 +297,9 @@ reference leaves it FIXED. A later run, at commit 9b1b2dd, stopped in the
 flow when the disk filled (``No space left on device`` at the 2.0 part's
 pin placement), because old build folders of the clean-checkout runs took
 the disk. Those were removed, ``.ci/run`` gained its disk check, and CI
-passed on a fresh clone of commit 8053be7 in 1,231 s, beside run r48.
+passed on a fresh clone of commit 8053be7 in 1,231 s, beside run r48, and
+of commit 6c31fd8, with the proofs of the synthesized netlists, in 1,173 s
+on an otherwise idle machine.
 
 Sign-off
 ========
