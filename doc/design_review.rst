@@ -68,9 +68,9 @@ are the ``+test=`` runs of ``tb/kangaroo_csi_tb.sv``.
      - With ``rpt_tready`` low, a later report overwrote the coefficients of
        a report that was waiting in the formatter.
      - medium
-     - A report is written into the FIFO (two reports deep) before its set and
-       atom memory are released; with no room the engine holds its set and
-       new packets are dropped and counted.
+     - A report is written into the FIFO (18 beats) before its set and atom
+       memory are released; with no room the engine holds its set and new
+       packets are dropped and counted.
      - bench run ``stall`` (100,000 cycles of backpressure, every report
        exact, the drop count in the next header, stored beats leave back to
        back)

@@ -207,11 +207,11 @@ packet and should carry ``last``, but it is taken whatever ``last`` holds.
      - ignored
      -
 
-Each configuration word replaces the pending configuration. In every cycle in
-which no measurement packet is open, the pending configuration also becomes the
-active one. A packet uses the configuration that is active at its first word,
-for its length check and for its report. L above P acts as P in the choice of
-ports, and the header reports L as configured.
+Each configuration word replaces the pending configuration. A packet uses, for
+its length check and for its report, the last configuration word sent before
+its first word, also when that word directly follows another packet's last
+word. L above P acts as P in the choice of ports, and the header reports L as
+configured.
 
 .. list-table:: When a configuration word takes effect
    :header-rows: 1
@@ -318,7 +318,8 @@ packet being filled nor a packet being reported.
      - its set belongs to the engine until the packet's report is written
        into the report FIFO
    * - report written into the FIFO
-     - its set is free again
+     - its set is free again, no later than the cycle in which the report's
+       last beat is first offered (``rpt_tvalid`` at 1)
 
 Report stream
 =============
@@ -394,19 +395,22 @@ The stream follows AXI4-Stream with only TDATA, TVALID, TLAST and TREADY.
        (see `Reset`_)
 
 Beats already stored in the report FIFO (17 entries plus the output register,
-which hold two reports of up to 9 beats) leave on consecutive cycles while
-``rpt_tready`` stays at 1, and only the beats of a report still being
-formatted can leave with gaps.
+18 beats in all) leave on consecutive cycles while ``rpt_tready`` stays at 1,
+and only the beats of a report still being formatted can leave with gaps.
 
 Timing of reports
 -----------------
 
 The latency of a report is counted from the cycle after its packet's last
-measurement word to the cycle in which its last beat moves, with
+measurement word to the cycle in which its last beat moves (a last word in
+cycle c and a last beat that moves in cycle c + n make a latency of n), with
 ``rpt_tready`` held at 1 and the engine otherwise idle. For K = 8 and P = 16 it
 is at most ``49,152/N + 8 x (3,072/N + 512)`` cycles, which is 22,528 for the
-built N = 4. With a full packet always waiting and ``rpt_tready`` at 1, reports
-follow each other at most 24,000 cycles apart at N = 4.
+built N = 4. Under the same conditions a report of P ports and K atoms takes at
+most ``(P + K) x 3,072/N + 512 K`` cycles, which is the bound above at K = 8
+and P = 16. With a full packet always waiting and ``rpt_tready`` at 1, reports
+follow each other at most 24,000 cycles apart at N = 4. At N = 2 and 8 they
+follow each other at most that N's latency bound apart.
 
 These are bounds, and the exact cycles differ between releases, so a
 testbench written from this note holds a release to the bounds alone. On
@@ -437,9 +441,10 @@ Requests that meet
    * - packet start with no free set
      - the packet is dropped and counted in the next good packet's header
    * - ``rpt_tready`` low while a report is ready
-     - the report waits in the report FIFO, which holds two reports. With the
-       FIFO full the engine keeps its set, and later packets that find no free
-       set are dropped and counted
+     - the report waits in the report FIFO, which holds 18 beats (two reports
+       of K = 8, or more reports of fewer atoms). A report enters only when
+       all its K + 1 beats fit, and until then the engine keeps its set.
+       Later packets that find no free set are dropped and counted
    * - reset and any transfer
      - see the next section
 
@@ -501,7 +506,7 @@ start state.
    * - a report cut by reset
      - the packer sees the next header (bit 31 set) and can detect the cut
    * - ``scan_out``
-     - 0
+     - the last flop of its chain (0 in the RTL, which has no chains)
    * - cycle ``r + 4``
      - a configuration word, and then a measurement word, are taken normally
 

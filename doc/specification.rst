@@ -985,13 +985,12 @@ Configuration word
 
 A configuration word is a one-word packet and should carry ``last``; the
 instance accepts it whatever ``last`` holds. The word is stored as the
-pending configuration. The pending configuration becomes the active one in
-every cycle in which the instance has no measurement packet open, so a
-configuration word that arrives inside an open packet takes effect at the start
-of the next packet, and one that arrives between packets applies at once. A
-report always uses the configuration that was active at its packet's first
-word. After reset the active and pending configurations are all zero, which
-leaves the instance disabled until a configuration word enables it.
+pending configuration. A packet uses the last configuration word sent before
+its first word, so a configuration word that arrives inside an open packet
+takes effect at the start of the next packet, also one that directly follows,
+and one that arrives between packets applies at once. After reset the
+configuration is all zero, which leaves the instance disabled until a
+configuration word enables it.
 
 L above P acts as P. The effective limit is ``Le = min(L, P)``.
 
@@ -1100,9 +1099,10 @@ Interactions
    * - packet start with no free set
      - dropped and counted
    * - ``rpt_tready`` low while a report is ready
-     - the report waits in the FIFO (two reports deep); with the FIFO full, the
-       engine holds its set, and later packets that find no free set are
-       dropped and counted
+     - the report waits in the report FIFO, which holds 18 beats (two reports
+       of K = 8, or more reports of fewer atoms). A report enters only when
+       all its K + 1 beats fit, and until then the engine keeps its set.
+       Later packets that find no free set are dropped and counted
    * - reset during any transfer
      - see `Reset`_
 
@@ -1607,7 +1607,8 @@ For each good packet the engine runs, on its set:
    report into the FIFO; the set is then released.
 
 The latency of a report is counted from the cycle after its packet's last
-measurement word to the cycle in which its last beat is accepted with
+measurement word to the cycle in which its last beat is accepted (a last word
+in cycle c and a last beat that moves in cycle c + n make a latency of n), with
 ``rpt_tready`` high and the engine otherwise idle. It must not exceed
 ``49,152/N + 8 x (3,072/N + 512)`` for K = 8 and P = 16:
 
@@ -1639,6 +1640,10 @@ measurement word to the cycle in which its last beat is accepted with
      - 22,528
      - 13,312
 
+Under the same conditions a report of P ports and K atoms takes at most
+``(P + K) x 3,072/N + 512 K`` cycles, which is the bound above at K = 8 and
+P = 16.
+
 The overhead budget covers pipeline fill and drain, the eight choices,
 back-substitution and formatting. To stay inside it, a lane starts the next
 port's bank reads while the last powers of the current port drain, and the last
@@ -1646,8 +1651,9 @@ update slot computes only the coefficients. At N = 8 the budget leaves about
 20 cycles per iteration for turnarounds, so that build is the tightest.
 
 The interval between reports with a full packet always waiting is at most
-24,000 cycles at N = 4 (the goal ``bench_report_cycles``). The bench prints
-``FIGURE latency_cycles`` and ``FIGURE report_cycles``.
+24,000 cycles at N = 4 (the goal ``bench_report_cycles``). At N = 2 and 8
+reports follow each other at most that N's latency bound apart. The bench
+prints ``FIGURE latency_cycles`` and ``FIGURE report_cycles``.
 
 Micro-architecture
 ==================
